@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and the plan.
+They worked concrete cases through it and reported the faults they could show.
+A second review of the plan added cases S1 to S5.
+Every row below was fixed in the plan before the RTL was written.
+The last column names the bench run, model or flow run that shows the fix, and the README's status table says which of them have passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - blocking
+     - The SRAM row blocks M1 to M4 over 84 of the quarter's 122 um. The 38 um band left has 791 M4 tracks, against 960 pass-through bits plus replay data and control.
+     - The top carries each lane word over its quarter on M6 to the lane's pins on the inner edge, and back. Each lane's logic sits beside its SRAM.
+     - quarter and top global route with no overflow
+   * - R2
+     - blocking
+     - Wave 5 faults on page P and its in-flight follower on page Q. With one slot per wave, the release of either page replays a request whose other page is unmapped.
+     - Per-lane fault mask in the status, every distinct faulted page reported, a slot mask and barrier per wave, and look-up and slot record in one cycle.
+     - pipeline model; bench runs ``pages`` and ``append``
+   * - R3
+     - serious
+     - The lane SRAMs write one cycle after the header SRAM, so a replay read placed at the empty slot's stage 4 meets the write of the request before.
+     - One SRAM command per slot down the same stage 3 path, header SRAM in stage 4 and lane SRAMs in stage 5.
+     - bench run ``replay`` with empty slots right after captures
+   * - R4
+     - serious
+     - A follower captured in the cycle of the read of entry 7 writes link[7] a cycle later, so the sequencer sees a stale next pointer. Releasing the wave at its last read lets its next request overtake lines still held.
+     - The append hands its entry number to the sequencer. The wave is released once its list is empty, its last line issued and no append in flight, and a capture in that cycle cancels it.
+     - pipeline model; bench run ``append``
+   * - R5
+     - serious
+     - A link read returns a cycle late for back-to-back empty slots, and two hold buffers cap one-line entries near half a line per slot.
+     - Links chased ahead of the slots, four hold buffers, grouping ahead of the slots, and the hand-over wait stated.
+     - ``FIGURE replay_lines_per_slot`` in bench run ``replay``
+   * - R6
+     - serious
+     - 63 waves hold 254 entries when a wave with four followers in flight faults. Two followers find no entry.
+     - ``west_slot_req`` empties the slot two cycles later and is raised whenever the free entries are no more than the requests that can still arrive.
+     - bench run ``full``
+   * - R7
+     - serious
+     - A core reset alone leaves the scheduler's parked waves stranded, the west port takes requests in reset, a release write completes with OKAY and is lost, and a pipelined reset drops the first request after it.
+     - The core reset also resets the coalescer and scheduler. The slot request is high in reset, core-side accesses end in ERROR on the reset copy, and stage k is reset at most k - 1 cycles late.
+     - bench runs ``core_reset``, ``fabric_reset`` and ``both_resets``
+   * - R8
+     - serious
+     - A register behind a clock gate that is closed in reset keeps its random start, so parked bits from an all-ones start capture everything. A gate with its test pin at 1 is untimed in the flow's timer.
+     - Every clock gate is open during its domain's reset. The flow's shift constraints leave ``scan_en`` free and sign-off's modes hold it by case analysis.
+     - gate-level runs from random and all-ones starts at sign-off; four-state run; shift timing at sign-off
+   * - R9
+     - serious
+     - At 16 lanes per cycle a quarter's second half reaches the east column a cycle late, and the request leaves after 7 cycles.
+     - The pass-through stays eight lanes wide per quarter at every value, and only the log and replay path is halved.
+     - bench built and run at 16 lanes
+   * - R10
+     - serious
+     - A replay partition of 245 x 90 um starts at 35% against the 62% asked for.
+     - The partition is about 137 x 90 um, centred in its strip, and the flanks hold top logic.
+     - floorplan check of start utilisation
+   * - R11
+     - serious
+     - Each quarter's 1,104 SRAM inputs need 50 ps of hold, about five buffers each, which is 7.3% of its cell area.
+     - The SRAM clock pins come from an earlier tree level, about 25 ps ahead of their data registers at FF.
+     - hold-buffer share after the clock tree and after routing
+   * - R12
+     - serious
+     - Mirroring Q1 and Q3 reverses lane pins on the west and east edges, so the columns would cross all 960 bits of a strip.
+     - Resolved by R1: the lane pins are on the inner edge, whose order MX keeps.
+     - top global route with no overflow in the columns
+   * - R13
+     - minor
+     - A lane with a double error is counted and issued as good, and inactive lanes, never written, are counted as errors.
+     - Only lanes in the lane mask are corrected and counted, and an uncorrectable lane is left out and reported.
+     - bench run ``ecc``
+   * - R14
+     - minor
+     - The SRAM views are typical only, so a 5% derate understates their spread.
+     - The budgets derate the SRAMs by 10%, so 218 ps of access becomes 240 ps.
+     - placed timing at SS through the read paths
+   * - S1
+     - serious
+     - Wave 5 holds slots 0 (read) and 1 (unread). A release of wave 5 clears both, the follower on the second page is replayed unmapped, slot 1 is reused for wave 9, and the old release of slot 1 then frees wave 9.
+     - A release by wave carries a mask of resolved slots and clears only those.
+     - message model; bench runs ``pages`` and ``dedup``
+   * - S2
+     - serious
+     - A load and a store fault on one page with different kinds. De-duplication by page alone merges them, so the store is replayed without write permission.
+     - The table matches on page and fault kind.
+     - pipeline model; bench run ``dedup``
+   * - S3
+     - serious
+     - After a core reset alone, a release of a slot read before the reset frees a new, unresolved fault in that slot.
+     - The fabric side keeps a sticky CORE_RESET_SEEN flag and answers every release with ERROR until software clears it.
+     - message model; bench run ``core_reset``
+   * - S4
+     - serious
+     - Waves 1 and 2 share slot 0 and the report names wave 1. A release of wave 1 leaves wave 2 parked with no report that names it, and later faults on the page merge into the stuck slot.
+     - A release by wave that leaves a slot held by other waves re-reports the slot, naming the lowest such wave.
+     - message model; bench run ``dedup``
+   * - S5
+     - serious
+     - A 32-page gather with one slot held elsewhere restarts at its first page after each release, reports mapped pages again and may never report its last.
+     - The engine keeps the partly reported entry and its unreported lanes, and resumes from them before it takes another entry.
+     - pipeline model; bench run ``full``

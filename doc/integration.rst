@@ -31,7 +31,7 @@ Clocks and reset domains
    * - fabric
      - ``fabric_clk``, 2.5 ns
      - ``fabric_rst_n``, at least 4 cycles
-     - AHB-Lite slave, CONTROL, RELEASE_MASK, RING_DATA_HI, FLAGS and the fabric side of the handshake
+     - AHB-Lite slave, CONTROL, RELEASE_MASK, RING_DATA_HI and FLAGS; a handshake already started finishes after it
 
 Both resets are synchronous and active low, and both clocks must run while either reset is asserted.
 ``core_rst_n`` must also reset the coalescer and the wave scheduler, because a core reset discards every parked wave in the block and the scheduler would otherwise wait for releases that never come.

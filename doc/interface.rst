@@ -324,13 +324,15 @@ Core reset alone:
 * ``west_slot_req`` is high, and ``east_valid``, ``south_park_valid`` and ``south_release_valid`` are 0. Requests presented during the reset are not accepted.
 * A request presented in the first cycle with ``core_rst_n`` high is accepted and leaves in cycle t+6.
 * The fabric side sets FLAGS.CORE_RESET_SEEN. While it is set, every RELEASE_SLOT and RELEASE_WAVE write ends in an ERROR response and has no effect. A write of 1 clears it once the core domain is out of reset.
-* An access to a core register that is waiting when the core reset reaches the fabric domain, or that starts during it, ends in an ERROR response. No command is carried out twice, and none is carried out after the reset that was issued before it.
+* An access to a core register that is waiting when the core reset reaches the fabric domain, or that starts during it, ends in an ERROR response. The command may have been carried out just before the reset, whose effect the reset then clears. No command is carried out twice, and none is carried out after the reset that was issued before it.
+* After both resets together, CORE_RESET_SEEN reads 1 once the fabric reset ends, because the core reset outlasts it in the fabric domain.
 * ``core_rst_n`` also resets the coalescer and the wave scheduler, so parked waves are discarded on both sides.
 
 Fabric reset alone:
 
 * The AHB-Lite slave, CONTROL, RELEASE_MASK, RING_DATA_HI and FLAGS are cleared. ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is 0 during the reset, and no transfer is accepted.
-* A command already passed to the core domain is carried out once. A command not yet passed is dropped. The core domain keeps all its state.
+* A command whose request has been raised to the core domain is carried out once, and the handshake finishes it after the reset. An access whose request was not yet raised is dropped. The core domain keeps all its state.
+* The first core register access after the reset waits until that handshake has finished.
 * An address phase in the first cycle with ``fabric_rst_n`` high is accepted.
 
 AHB-Lite responses
@@ -339,4 +341,4 @@ AHB-Lite responses
 A transfer is accepted when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1.
 Fabric registers answer with no wait state.
 A core register access holds ``ahb_hreadyout`` low until the core domain answers, typically six to ten fabric cycles.
-An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` high.
+An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and ``ahb_hresp`` high. A refused core register access waits one cycle before its ERROR response.

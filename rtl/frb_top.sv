@@ -120,7 +120,7 @@ module frb_top
   logic [QUARTERS-1:0] quarter_room;
   logic [QUARTERS-1:0] quarter_load_valid;
   logic [QUARTERS*2-1:0] quarter_load_buffer;
-  logic [QUARTERS-1:0] quarter_load_any;
+  logic [LANES-1:0]    quarter_load_lanes;
   logic [QUARTERS-1:0] quarter_load_single;
   logic [QUARTERS*LINE_BITS-1:0] quarter_load_line;
   logic link_step_valid;
@@ -187,7 +187,7 @@ module frb_top
     .grp_room        (quarter_room[0]),
     .grp_load_valid  (quarter_load_valid[0]),
     .grp_load_buffer (quarter_load_buffer[0*2 +: 2]),
-    .grp_load_any    (quarter_load_any[0]),
+    .grp_load_lanes  (quarter_load_lanes[8*0 +: 8]),
     .grp_load_single (quarter_load_single[0]),
     .grp_load_line   (quarter_load_line[0*LINE_BITS +: LINE_BITS]),
     .grp_step_valid  (link_step_valid),
@@ -237,7 +237,7 @@ module frb_top
     .grp_room        (quarter_room[1]),
     .grp_load_valid  (quarter_load_valid[1]),
     .grp_load_buffer (quarter_load_buffer[1*2 +: 2]),
-    .grp_load_any    (quarter_load_any[1]),
+    .grp_load_lanes  (quarter_load_lanes[8*1 +: 8]),
     .grp_load_single (quarter_load_single[1]),
     .grp_load_line   (quarter_load_line[1*LINE_BITS +: LINE_BITS]),
     .grp_step_valid  (link_step_valid),
@@ -287,7 +287,7 @@ module frb_top
     .grp_room        (quarter_room[2]),
     .grp_load_valid  (quarter_load_valid[2]),
     .grp_load_buffer (quarter_load_buffer[2*2 +: 2]),
-    .grp_load_any    (quarter_load_any[2]),
+    .grp_load_lanes  (quarter_load_lanes[8*2 +: 8]),
     .grp_load_single (quarter_load_single[2]),
     .grp_load_line   (quarter_load_line[2*LINE_BITS +: LINE_BITS]),
     .grp_step_valid  (link_step_valid),
@@ -337,7 +337,7 @@ module frb_top
     .grp_room        (quarter_room[3]),
     .grp_load_valid  (quarter_load_valid[3]),
     .grp_load_buffer (quarter_load_buffer[3*2 +: 2]),
-    .grp_load_any    (quarter_load_any[3]),
+    .grp_load_lanes  (quarter_load_lanes[8*3 +: 8]),
     .grp_load_single (quarter_load_single[3]),
     .grp_load_line   (quarter_load_line[3*LINE_BITS +: LINE_BITS]),
     .grp_step_valid  (link_step_valid),
@@ -359,7 +359,7 @@ module frb_top
     .quarter_room        (quarter_room),
     .quarter_load_valid  (quarter_load_valid),
     .quarter_load_buffer (quarter_load_buffer),
-    .quarter_load_any    (quarter_load_any),
+    .quarter_load_lanes  (quarter_load_lanes),
     .quarter_load_single (quarter_load_single),
     .quarter_load_line   (quarter_load_line),
     .link_step_valid     (link_step_valid),

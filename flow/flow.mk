@@ -1,0 +1,97 @@
+# LAYOUT FLOW
+# The router's command line, PNR, comes from tools/tools.mk.
+
+PNR_LEVELS := frb_quarter frb_replay frb_top
+PNR_PARTITIONS := frb_quarter frb_replay
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PNR_THREADS ?= 8
+OPENROAD ?= openroad
+SDC_DIR ?= constraints
+PNR_SDC = $(SDC_DIR)/$(1).sdc
+
+pnr_results = $(BUILD)/$(1)/pnr
+PNR_STAGES := 1_floorplan 2_io 3_scan 4_tap 5_pdn 6_global 7_placed
+.SECONDARY: $(foreach l,$(PNR_LEVELS),$(foreach s,$(PNR_STAGES),$(BUILD)/$(l)/pnr/$(s).odb))
+pnr_env = LEVEL=$(1) RESULTS=$(call pnr_results,$(1)) BUILD=$(BUILD) \
+  NETLIST=$(BUILD)/$(1)/synth.v SDC=$(call PNR_SDC,$(1)) \
+  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS)
+pnr_common = flow/load.tcl flow/settings/kit.tcl flow/settings/$(1).tcl $(call PNR_SDC,$(1))
+
+# Run one stage and keep its log; on failure show the log's end.
+define pnr_stage
+	@mkdir -p $(call pnr_results,$(1))/logs
+	@echo "layout $(1): $(2)"
+	@$(call pnr_env,$(1)) $(PNR) $(3) > $(call pnr_results,$(1))/logs/$(2).log 2>&1 || \
+	  { tail -n 30 $(call pnr_results,$(1))/logs/$(2).log; exit 1; }
+endef
+
+.SECONDEXPANSION:
+
+# STAGES
+$(BUILD)/%/pnr/1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl $$(call pnr_common,$$*)
+	$(call pnr_stage,$*,1_floorplan,flow/floorplan.tcl)
+
+$(BUILD)/%/pnr/2_io.odb: $(BUILD)/%/pnr/1_floorplan.odb flow/io.tcl flow/pin_plan.tcl
+	$(call pnr_stage,$*,2_io,flow/io.tcl)
+
+$(BUILD)/%/pnr/3_scan.odb: $(BUILD)/%/pnr/2_io.odb flow/scan.tcl
+	$(call pnr_stage,$*,3_scan,flow/scan.tcl)
+
+$(BUILD)/%/pnr/4_tap.odb: $(BUILD)/%/pnr/3_scan.odb flow/tapcell.tcl
+	$(call pnr_stage,$*,4_tap,flow/tapcell.tcl)
+
+$(BUILD)/%/pnr/5_pdn.odb: $(BUILD)/%/pnr/4_tap.odb flow/power.tcl
+	$(call pnr_stage,$*,5_pdn,flow/power.tcl)
+
+$(BUILD)/%/pnr/6_global.odb: $(BUILD)/%/pnr/5_pdn.odb flow/global_place.tcl
+	$(call pnr_stage,$*,6_global,flow/global_place.tcl)
+
+$(BUILD)/%/pnr/7_placed.odb: $(BUILD)/%/pnr/6_global.odb flow/detail_place.tcl
+	$(call pnr_stage,$*,7_placed,flow/detail_place.tcl)
+
+$(BUILD)/%/pnr/reports/placed_timing.rpt: $(BUILD)/%/pnr/7_placed.odb scripts/report_placed_timing.tcl
+	$(call pnr_stage,$*,placed_timing,scripts/report_placed_timing.tcl)
+
+# Each corner's timing view is written in a session of its own, the three side by side.
+$(BUILD)/%/pnr/views.done: $(BUILD)/%/pnr/7_placed.odb flow/abstract.tcl flow/timing_view.tcl
+	$(call pnr_stage,$*,abstract_lef,flow/abstract.tcl)
+	@pids=""; for corner in SS TT FF; do \
+	  ( CORNER=$$corner $(call pnr_env,$*) $(PNR) flow/timing_view.tcl > $(call pnr_results,$*)/logs/view_$$corner.log 2>&1 || \
+	    { tail -n 30 $(call pnr_results,$*)/logs/view_$$corner.log; exit 1; } ) & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	@touch $@
+
+# The top places the partitions by their abstracts and times them by their slow views.
+$(BUILD)/frb_top/pnr/1_floorplan.odb: $(foreach p,$(PNR_PARTITIONS),$(BUILD)/$(p)/pnr/views.done)
+
+$(BUILD)/%/pnr/placed.png: $(BUILD)/%/pnr/7_placed.odb scripts/save_picture.tcl
+	@$(call pnr_env,$*) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/save_picture.tcl \
+	  > $(call pnr_results,$*)/logs/picture.log 2>&1 || { tail -n 30 $(call pnr_results,$*)/logs/picture.log; exit 1; }
+
+# TARGETS
+.PHONY: place-all check-floorplan check-floorplan-bad \
+  $(foreach l,$(PNR_LEVELS),floorplan-$(l) place-$(l) abstract-$(l) picture-$(l))
+
+$(foreach l,$(PNR_LEVELS),floorplan-$(l)): floorplan-%: $(BUILD)/%/pnr/5_pdn.odb
+$(foreach l,$(PNR_LEVELS),place-$(l)): place-%: $(BUILD)/%/pnr/reports/placed_timing.rpt
+$(foreach l,$(PNR_LEVELS),abstract-$(l)): abstract-%: $(BUILD)/%/pnr/views.done
+$(foreach l,$(PNR_LEVELS),picture-$(l)): picture-%: $(BUILD)/%/pnr/placed.png
+
+place-all: $(foreach l,$(PNR_LEVELS),place-$(l))
+
+check-floorplan: place-all
+	@for level in $(PNR_LEVELS); do \
+	  $(call pnr_env,$$level) DEF=$(BUILD)/$$level/pnr/7_placed.def $(OPENROAD) -exit -no_splash \
+	    scripts/check_floorplan.tcl || exit 1; \
+	done
+
+# The check must reject a quarter whose SRAM is turned, whose lane pins sit on the wrong
+# edge and whose core is half empty.
+check-floorplan-bad:
+	@if $(call pnr_env,frb_quarter) DEF=tests/cases/frb_quarter_bad_floorplan.def $(OPENROAD) -exit -no_splash \
+	    scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan rejected the bad floorplan, as it must"; \
+	fi

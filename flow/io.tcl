@@ -1,0 +1,230 @@
+source flow/load.tcl
+open_stage 1_floorplan
+
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [micron [$die xMax]]
+set height [micron [$die yMax]]
+set core [$block getCoreArea]
+set core_left [micron [$core xMin]]
+set core_bottom [micron [$core yMin]]
+set core_right [micron [$core xMax]]
+set core_top [micron [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+
+proc place_block {inst x y orientation} {
+  # Macro and partition pins are on the M4 and M5 pitch of 48 nm, so origins keep to it, inward.
+  global core_bottom
+  set step 0.048
+  set y [expr {$y - $core_bottom < 0.001 ? ceil($y / $step - 0.001) * $step : floor($y / $step + 0.001) * $step}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# MACROS
+if {$level eq "frb_quarter"} {
+  # Lane l owns the window from l/8 to (l+1)/8 of the width: its logic to the west, its SRAM at the east end.
+  set window [expr {$core_width / $sram_count}]
+  set lanes {}
+  foreach inst [macros_of $sram_master] {
+    if {![regexp {(\d+)} [$inst getName] -> lane]} {
+      error "SRAM [$inst getName] names no lane"
+    }
+    dict set lanes $lane $inst
+  }
+  set expected {}
+  for {set lane 0} {$lane < $sram_count} {incr lane} {
+    lappend expected $lane
+  }
+  if {[lsort -integer [dict keys $lanes]] ne $expected} {
+    error "expected the SRAMs of lanes $expected, found [dict keys $lanes]"
+  }
+  dict for {lane inst} $lanes {
+    set master [$inst getMaster]
+    set macro_width [micron [$master getWidth]]
+    set x [expr {min($core_right - $macro_width, $core_left + [snap [expr {($lane + 1) * $window - $macro_width}] 0.054])}]
+    set y [expr {$sram_edge eq "south" ? $core_bottom : $core_top - [micron [$master getHeight]]}]
+    place_block $inst $x $y $sram_orientation
+  }
+} elseif {$level eq "frb_replay"} {
+  foreach {master_name side end orientation} $macro_plan {
+    set found [macros_of $master_name]
+    if {[llength $found] != 1} {
+      error "expected one $master_name, found [llength $found]"
+    }
+    set inst [lindex $found 0]
+    set master [$inst getMaster]
+    set x [expr {$side eq "west" ? $core_left : $core_right - [micron [$master getWidth]]}]
+    set y [expr {$end eq "south" ? $core_bottom : $core_top - [micron [$master getHeight]]}]
+    place_block $inst $x $y $orientation
+  }
+} else {
+  # Stacked from the south band up, each partition centred between the columns.
+  set y [expr {$core_bottom + $band_south}]
+  set gaps [list $channel_pair $channel_middle $channel_middle $channel_pair 0.0]
+  foreach {orientation name} [lreverse $strips] gap $gaps {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no partition $name"
+    }
+    set master [$inst getMaster]
+    set x [expr {floor(($width - [micron [$master getWidth]]) / 2.0 / $grid_x + 1e-6) * $grid_x}]
+    place_block $inst $x $y $orientation
+    set y [expr {$y + [micron [$master getHeight]] + $gap}]
+  }
+}
+
+# COLUMN FENCES
+# The boundary registers would drift toward the partition pins that they drive or read, and leave
+# their port wires to cross the die. Each column's registers and their buffers are held between
+# the core edge and the strips.
+if {[llength $partitions] > 0} {
+  set strip_left [micron [[[$block findInst u_quarter0] getBBox] xMin]]
+  set strip_right [micron [[[$block findInst u_quarter0] getBBox] xMax]]
+  set units [$tech getDbUnitsPerMicron]
+  foreach {side direction pattern low high} [list \
+      west INPUT west_* $core_left [expr {$strip_left - $macro_halo}] \
+      east OUTPUT east_* [expr {$strip_right + $macro_halo}] $core_right] {
+    set region [odb::dbRegion_create $block ${side}_column]
+    odb::dbBox_create $region [expr {round($low * $units)}] [$core yMin] [expr {round($high * $units)}] [$core yMax]
+    set group [odb::dbGroup_create $region ${side}_column]
+    set members [boundary_cells $direction $pattern]
+    foreach inst [dict keys $members] {
+      $group addInst $inst
+    }
+    set registers [llength [lsearch -all [dict values $members] register]]
+    puts [format "FENCE %s column %.3f to %.3f um, %d registers and %d buffers" $side $low $high $registers [expr {[dict size $members] - $registers}]]
+  }
+}
+
+proc free_intervals {edge span} {
+  # Stretches of an edge within the span, less the macros flush with it and their halo.
+  global width height macro_halo core_left core_bottom core_right core_top
+  set block [ord::get_db_block]
+  set along_x [expr {$edge in {north south}}]
+  if {$span eq "all"} {
+    set intervals [list [list 0.0 [expr {$along_x ? $width : $height}]]]
+  } else {
+    set box [[$block findInst $span] getBBox]
+    set intervals [list [expr {$along_x ? [list [micron [$box xMin]] [micron [$box xMax]]] : [list [micron [$box yMin]] [micron [$box yMax]]]}]]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set flush [dict create \
+      north [expr {[micron [$box yMax]] >= $core_top - 0.001}] \
+      south [expr {[micron [$box yMin]] <= $core_bottom + 0.001}] \
+      west [expr {[micron [$box xMin]] <= $core_left + 0.001}] \
+      east [expr {[micron [$box xMax]] >= $core_right - 0.001}]]
+    if {![dict get $flush $edge]} {
+      continue
+    }
+    if {$along_x} {
+      set cut_low [expr {[micron [$box xMin]] - $macro_halo}]
+      set cut_high [expr {[micron [$box xMax]] + $macro_halo}]
+    } else {
+      set cut_low [expr {[micron [$box yMin]] - $macro_halo}]
+      set cut_high [expr {[micron [$box yMax]] + $macro_halo}]
+    }
+    set next {}
+    foreach interval $intervals {
+      lassign $interval low high
+      if {$cut_high <= $low || $cut_low >= $high} {
+        lappend next $interval
+        continue
+      }
+      if {$cut_low > $low} {
+        lappend next [list $low $cut_low]
+      }
+      if {$cut_high < $high} {
+        lappend next [list $cut_high $high]
+      }
+    }
+    set intervals $next
+  }
+  return $intervals
+}
+
+# PIN ROWS
+# Each row is spread evenly over its free stretches of the edge.
+source flow/pin_plan.tcl
+set rows [pin_rows $pin_plan]
+
+set units [$tech getDbUnitsPerMicron]
+dict for {key names} $rows {
+  lassign $key edge span
+  set vertical_edge [expr {$edge in {west east}}]
+  set layer_name [expr {$vertical_edge ? $pin_layer_horizontal : $pin_layer_vertical}]
+  set layer [$tech findLayer $layer_name]
+  set tracks [$block findTrackGrid $layer]
+  set coordinates [expr {$vertical_edge ? [$tracks getGridY] : [$tracks getGridX]}]
+  set origin [micron [lindex $coordinates 0]]
+  set step [micron [expr {[lindex $coordinates 1] - [lindex $coordinates 0]}]]
+  set spacing [expr {int(round($pin_pitch / $step))}]
+
+  set intervals [free_intervals $edge $span]
+  if {$vertical_edge} {
+    set intervals [lreverse [lmap interval $intervals {lreverse $interval}]]
+  }
+  set total 0.0
+  foreach interval $intervals {
+    set total [expr {$total + abs([lindex $interval 1] - [lindex $interval 0])}]
+  }
+  set count [llength $names]
+  set share [expr {$total / $count}]
+  if {$share < $pin_pitch} {
+    error [format "%d pins on the %s edge (%s) need %.1f um, %.1f um is free" $count $edge $span [expr {$count * $pin_pitch}] $total]
+  }
+
+  set previous ""
+  set index 0
+  set interval_index 0
+  set passed 0.0
+  foreach name $names {
+    set target [expr {($index + 0.5) * $share}]
+    while {1} {
+      lassign [lindex $intervals $interval_index] start end
+      set length [expr {abs($end - $start)}]
+      if {$target - $passed <= $length || $interval_index == [llength $intervals] - 1} {
+        break
+      }
+      set passed [expr {$passed + $length}]
+      incr interval_index
+    }
+    set direction [expr {$end >= $start ? 1 : -1}]
+    set position [expr {$start + $direction * ($target - $passed)}]
+    set track [expr {int(round(($position - $origin) / $step))}]
+    if {$previous ne "" && $direction * ($track - $previous) < $spacing} {
+      set track [expr {$previous + $direction * $spacing}]
+    }
+    set previous $track
+    set along [expr {$origin + $track * $step}]
+    set half [expr {$pin_length / 2.0}]
+    switch $edge {
+      north {set location [list $along [expr {$height - $half}]]}
+      south {set location [list $along $half]}
+      west {set location [list $half $along]}
+      east {set location [list [expr {$width - $half}] $along]}
+    }
+    set thickness [micron [$layer getWidth]]
+    set size [expr {$vertical_edge ? [list $pin_length $thickness] : [list $thickness $pin_length]}]
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
+    incr index
+  }
+  puts [format "PINS %-5s %-10s %4d pins on %s, %.3f um apart" $edge $span $count $layer_name $share]
+}
+
+save_stage 2_io

@@ -1,0 +1,129 @@
+# SETTINGS
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set build $::env(BUILD)
+source flow/settings/kit.tcl
+source flow/settings/$level.tcl
+file mkdir $results $results/reports
+set_thread_count $::env(THREADS)
+
+# VIEWS OF THE PARTITIONS
+set block_lefs {}
+set block_libs {}
+foreach partition $partitions {
+  lappend block_lefs $build/$partition/pnr/$partition.lef
+  lappend block_libs $build/$partition/pnr/${partition}_ss.lib
+}
+
+proc read_libraries {} {
+  global sram_libs block_libs
+  foreach file [concat [kit_liberty SS] $sram_libs $block_libs] {
+    read_liberty $file
+  }
+}
+
+proc read_constraints {} {
+  global platform sram_masters derate_cells derate_srams m8_resistance m9_resistance
+  read_sdc $::env(SDC)
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+
+  # OCV
+  # The SRAM views are typical only, so they take twice the derate of the cells.
+  set_timing_derate -early [expr {1.0 - $derate_cells}]
+  set_timing_derate -late [expr {1.0 + $derate_cells}]
+  foreach master $sram_masters {
+    set cells [get_lib_cells -quiet */$master]
+    if {[llength $cells] > 0} {
+      set_timing_derate -early -cell_delay [expr {1.0 - $derate_srams}] $cells
+      set_timing_derate -late -cell_delay [expr {1.0 + $derate_srams}] $cells
+    }
+  }
+}
+
+proc repair_dont_use {} {
+  # Repair keeps to the Vt families that synthesis chose.
+  global dont_use
+  set families {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> family]} {
+      dict set families $family 1
+    }
+  }
+  set excluded $dont_use
+  foreach family {R L SL} {
+    if {![dict exists $families $family]} {
+      lappend excluded *_ASAP7_75t_$family
+    }
+  }
+  return $excluded
+}
+
+proc boundary_cells {direction pattern} {
+  # The boundary registers of the ports that match, found through at most two buffers or
+  # inverters, with those buffers and inverters and the ones that join the registers on to the
+  # partitions. Inputs are followed downstream and outputs upstream.
+  set step [expr {$direction eq "INPUT" ? "INPUT" : "OUTPUT"}]
+  set onward [expr {$direction eq "INPUT" ? "QN" : "D"}]
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq $direction && [string match $pattern [$bterm getName]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set found {}
+  foreach side {port partition} {
+    set beyond {}
+    for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] ne $step} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set name [[$inst getMaster] getName]
+          if {$side eq "port" && [regexp {^(SDF|DFF)} $name]} {
+            dict set found $inst register
+            set pin [$inst findITerm $onward]
+            if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+              lappend beyond [$pin getNet]
+            }
+          } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+            dict set found $inst buffer
+            foreach other [$inst getITerms] {
+              if {[$other getSigType] ni {POWER GROUND} && [$other getIoType] ne $step && [$other getNet] ne "NULL"} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    set nets $beyond
+  }
+  return $found
+}
+
+proc open_stage {name} {
+  global results
+  read_libraries
+  read_db $results/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}
+
+proc micron {value} {
+  return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}

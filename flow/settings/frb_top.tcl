@@ -1,0 +1,62 @@
+set partitions {frb_quarter frb_replay}
+
+# FLOORPLAN
+# Strips from north to south: Q0 (R0), Q1 (MX), replay, Q2 (R0), Q3 (MX).
+set band_north 4.32                ;# AHB-Lite, interrupt, fabric clock and reset, scan
+set band_south 4.32                ;# wave scheduler registers
+set channel_pair 10.8              ;# inner edges of a quarter pair, at most 12 um
+set channel_middle 4.32            ;# SRAM faces beside the replay strip
+set column_gap 2.16
+set column_utilisation 0.55
+set top_layer M7
+set tap_distance 25
+set macro_halo 0.54
+
+# MACROS
+set strips {
+  u_quarter0 R0
+  u_quarter1 MX
+  u_replay   R0
+  u_quarter2 R0
+  u_quarter3 MX
+}
+
+# PINS
+# West inputs and east outputs follow the coalescer's order, lane 0 at the north end.
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_pitch 0.096
+set pin_length 0.384
+set pin_plan {}
+for {set quarter 0} {$quarter < 4} {incr quarter} {
+  foreach {edge port} {west west_lane east east_lane} {
+    set tokens {}
+    for {set lane [expr {8 * $quarter}]} {$lane < 8 * $quarter + 8} {incr lane} {
+      lappend tokens $port\[[expr {120 * $lane}]:[expr {120 * $lane + 119}]\]
+    }
+    lappend pin_plan $edge u_quarter$quarter $tokens
+  }
+}
+# The clock and core reset enter at the middle of the replay strip's west edge.
+lappend pin_plan \
+  west u_replay {west_valid west_header[0:63] core_clk core_rst_n west_header[64:127] west_slot_req} \
+  east u_replay {east_valid east_replay east_header} \
+  north all {ahb_* irq_fault fabric_clk fabric_rst_n scan_en scan_in} \
+  south all {south_* scan_out *}
+
+# POWER
+set supply_pin_layer M9
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set upper_cut_pitch 0.114
+
+# PLACEMENT
+set place_timing_driven 1
+set drive_buffer BUFx6f_ASAP7_75t_R       ;# drives about 260 um of M6 within the 320 ps slew limit
+set place_density 0.55

@@ -1,0 +1,14 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+synth_first,2026-12-23,uncommitted,frb_quarter,synth,-62.5,-380.9,,,,16259.9,30670,32 lanes; ideal clocks before repair; estimate met by 5 ps
+synth_first,2026-12-23,uncommitted,frb_replay,synth,-130.4,-169580.0,,,,7117.2,35641,32 lanes; ideal clocks before repair; estimate met by 4 ps
+synth_first,2026-12-23,uncommitted,frb_top,synth,32.8,0.0,,,,3392.3,22493,partitions as black boxes; same at 16 lanes
+synth_first,2026-12-23,uncommitted,frb_quarter,synth,-44.9,-276.9,,,,15927.3,28862,16 lanes; ideal clocks before repair; estimate met by 3 ps
+synth_first,2026-12-23,uncommitted,frb_replay,synth,-111.9,-134314.6,,,,7113.8,34754,16 lanes; ideal clocks before repair; estimate met by 3 ps
+flat_placed,2026-12-23,uncommitted,flat,placed,44.0,0.0,-10.9,,,,215176,func; setup at SS and hold at FF; placement estimate per level; ideal clocks; fails on 4 undriven top nets and unstitched chains
+flat_placed,2026-12-23,uncommitted,flat,placed,291.4,0.0,-10.9,,,,215176,shift; setup at SS and hold at FF; placement estimate per level; ideal clocks; fails on 4 undriven top nets and unstitched chains
+place_first,2026-12-23,uncommitted,frb_quarter,placed,47.9,0.0,29.4,0,,6180.6,32750,first netlist; core 249.696 x 125.280 um; 56.2% utilisation; ideal clocks
+place_first,2026-12-23,uncommitted,frb_replay,placed,59.3,0.0,44.4,0,,5850.4,37915,first netlist; core 139.536 x 90.720 um; 63.3% utilisation; ideal clocks
+place_first,2026-12-23,uncommitted,frb_top,placed,44.0,0.0,40.7,37652,,6523.6,46226,first top netlist with 4 quarter pins dropped; core 264.384 x 641.520 um
+place_fenced,2026-12-23,uncommitted,frb_quarter,placed,29.0,0.0,29.4,0,,6417.1,34095,current RTL; BUFx6f on every output port; core 250.992 x 125.280 um; 56.7%
+place_fenced,2026-12-23,uncommitted,frb_replay,placed,34.1,0.0,44.4,0,,5858.1,37846,current RTL; BUFx6f on every output port; 63.3%
+place_fenced,2026-12-23,uncommitted,frb_top,placed,72.1,0.0,40.7,,,7602.6,56886,current RTL; fenced columns; drivers kept; 42% of the die over capacity at global route (16407 gcell edges short)

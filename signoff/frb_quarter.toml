@@ -1,0 +1,97 @@
+include = "signoff/frb_quarter.limits.toml"
+design = "designs/frb_quarter.json"
+patience = 2
+
+[files]
+synth = "build/frb_quarter/synth.v"
+def = "build/frb_quarter/pnr/final.def"
+gds = "build/frb_quarter/pnr/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frb_quarter.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frb_quarter_shift.sdc"]
+vars = { SCAN_EN = "1" }
+
+# PORT BUDGETS
+# Derived from the top's timing in the budget note.
+
+[[timing.port]]
+name = "lane_in*"
+input_ns = [0.040, 0.300]
+
+[[timing.port]]
+name = "lane_out*"
+output_ns = [0.0, 0.240]
+
+[[timing.port]]
+name = "inject_*"
+input_ns = [0.020, 0.400]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.020, 0.550]
+
+[[timing.port]]
+name = "cmd_*"
+input_ns = [0.020, 0.400]
+
+[[timing.port]]
+name = "mask_*"
+input_ns = [0.020, 0.400]
+
+[[timing.port]]
+name = "page_pull"
+input_ns = [0.020, 0.400]
+
+[[timing.port]]
+name = "ecc_*"
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "page_*"
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "grp_*"
+input_ns = [0.020, 0.400]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.020, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"

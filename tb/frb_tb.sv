@@ -1,0 +1,1581 @@
+module frb_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import frb_pkg::*;
+  import frb_tb_page_table::*;
+  import frb_tb_traffic::*;
+
+  localparam int LANE_VECTOR_BITS = LANES * LANE_BITS;
+  localparam real FABRIC_PERIOD_NS = 2.5;
+  localparam int POWER_UP_CORE_CYCLES = 24;
+  localparam int POWER_UP_FABRIC_CYCLES = 8;
+  localparam int CORE_RESET_MIN = 16;
+  localparam int FABRIC_RESET_MIN = 4;
+
+  // SETTINGS
+  real core_period_ns = 0.952;
+  real fabric_phase_ns = 0.0;
+  int seed = 1;
+  string test_name = "workload";
+  real watchdog_ns = 60000.0;
+
+  // PORTS OF THE BLOCK
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [4:0] scan_in = '0;
+  logic [4:0] scan_out = '0;
+  logic west_valid = '0;
+  logic [HEADER_BITS-1:0] west_header = '0;
+  logic [LANE_VECTOR_BITS-1:0] west_lane = '0;
+  logic west_slot_req = '0;
+  logic east_valid = '0;
+  logic east_replay = '0;
+  logic [HEADER_BITS-1:0] east_header = '0;
+  logic [LANE_VECTOR_BITS-1:0] east_lane = '0;
+  logic south_park_valid = '0;
+  logic [5:0] south_park_wave = '0;
+  logic south_release_valid = '0;
+  logic [5:0] south_release_wave = '0;
+  logic ahb_hsel = '0;
+  logic [31:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = '0;
+  logic [2:0] ahb_hsize = '0;
+  logic [2:0] ahb_hburst = '0;
+  logic [3:0] ahb_hprot = '0;
+  logic ahb_hmastlock = '0;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready = '0;
+  logic [31:0] ahb_hrdata = '0;
+  logic ahb_hreadyout = '0;
+  logic ahb_hresp = '0;
+  logic irq_fault = '0;
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    fabric_phase_ns = 0.1 + real'((seed * 7919) % 2300) / 1000.0;
+    #(fabric_phase_ns);
+    forever begin
+      #(FABRIC_PERIOD_NS / 2.0);
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  // RESETS AND SCAN INPUTS
+  // Both resets follow the schedules in frb_tb_traffic, which every agent reads ahead of time.
+  int core_cycle = 0;
+  int fabric_cycle = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_rst_n <= !core_reset_at(core_cycle + 1);
+    scan_in <= 5'($urandom);
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_cycle++;
+    fabric_rst_n <= !fabric_reset_at(fabric_cycle + 1);
+  end
+
+  // BLOCK
+  frb_top dut (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .fabric_clk          (fabric_clk),
+    .fabric_rst_n        (fabric_rst_n),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .west_valid          (west_valid),
+    .west_header         (west_header),
+    .west_lane           (west_lane),
+    .west_slot_req       (west_slot_req),
+    .east_valid          (east_valid),
+    .east_replay         (east_replay),
+    .east_header         (east_header),
+    .east_lane           (east_lane),
+    .south_park_valid    (south_park_valid),
+    .south_park_wave     (south_park_wave),
+    .south_release_valid (south_release_valid),
+    .south_release_wave  (south_release_wave),
+    .ahb_hsel            (ahb_hsel),
+    .ahb_haddr           (ahb_haddr),
+    .ahb_htrans          (ahb_htrans),
+    .ahb_hwrite          (ahb_hwrite),
+    .ahb_hsize           (ahb_hsize),
+    .ahb_hburst          (ahb_hburst),
+    .ahb_hprot           (ahb_hprot),
+    .ahb_hmastlock       (ahb_hmastlock),
+    .ahb_hwdata          (ahb_hwdata),
+    .ahb_hready          (ahb_hready),
+    .ahb_hrdata          (ahb_hrdata),
+    .ahb_hreadyout       (ahb_hreadyout),
+    .ahb_hresp           (ahb_hresp),
+    .irq_fault           (irq_fault)
+  );
+
+  // AGENTS
+  frb_tb_coalescer u_coalescer (
+    .core_clk      (core_clk),
+    .west_slot_req (west_slot_req),
+    .west_valid    (west_valid),
+    .west_header   (west_header),
+    .west_lane     (west_lane)
+  );
+
+  frb_tb_scoreboard u_scoreboard (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .west_slot_req       (west_slot_req),
+    .east_valid          (east_valid),
+    .east_replay         (east_replay),
+    .east_header         (east_header),
+    .east_lane           (east_lane),
+    .south_park_valid    (south_park_valid),
+    .south_park_wave     (south_park_wave),
+    .south_release_valid (south_release_valid),
+    .south_release_wave  (south_release_wave)
+  );
+
+  frb_tb_scheduler u_scheduler (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .south_park_valid    (south_park_valid),
+    .south_park_wave     (south_park_wave),
+    .south_release_valid (south_release_valid),
+    .south_release_wave  (south_release_wave)
+  );
+
+  frb_tb_handler u_handler (
+    .fabric_clk    (fabric_clk),
+    .fabric_rst_n  (fabric_rst_n),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .irq_fault     (irq_fault)
+  );
+
+  // OTHER OUTPUTS
+  // The interrupt must be low a cycle after IRQ_ENABLE has gone to 0, and in a fabric reset.
+  logic [2:0] enable_history = '0;
+
+  always @(posedge fabric_clk) begin
+    enable_history <= {enable_history[1:0], frb_ref_registers::control & fabric_rst_n};
+    if (fabric_cycle >= u_handler.u_master.judge_from) begin
+      if ($isunknown(irq_fault)) begin
+        frb_ref_model::fail($sformatf("fabric cycle %0d: irq_fault is unknown", fabric_cycle));
+      end
+      if (enable_history == 3'b000 && irq_fault !== 1'b0) begin
+        frb_ref_model::fail($sformatf("fabric cycle %0d: irq_fault is high with IRQ_ENABLE at 0", fabric_cycle));
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_cycle >= u_scoreboard.judge_from && $isunknown(scan_out)) begin
+      frb_ref_model::fail($sformatf("cycle %0d: scan_out is unknown in functional mode", core_cycle));
+    end
+  end
+
+  // HELPERS
+  int page_counter = 0;
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic fabric_wait(int cycles);
+    repeat (cycles) begin
+      @(posedge fabric_clk);
+    end
+  endtask
+
+  function automatic logic [PAGE_BITS-1:0] fresh_page();
+    page_counter++;
+    return {4'h5, 12'($urandom), 20'(page_counter)};
+  endfunction
+
+  function automatic logic [PAGE_BITS-1:0] fresh_mapped_page();
+    logic [PAGE_BITS-1:0] page;
+    page = fresh_page();
+    map_page(page, 1'b1, 1'b1);
+    return page;
+  endfunction
+
+  // Lanes on one cache line of the page, four bytes apart. These builders stay out of line, as in frb_tb_traffic.
+  function automatic logic [LANE_VECTOR_BITS-1:0] lanes_one_line(logic [PAGE_BITS-1:0] page);
+    /*verilator no_inline_task*/
+    logic [11:0] offset;
+    offset = {5'($urandom), 7'd0};
+    return lanes_stride(page, offset, 4);
+  endfunction
+
+  function automatic west_t request_of(logic [5:0] wave, logic [1:0] access, logic [31:0] mask,
+                                       logic [LANE_VECTOR_BITS-1:0] lanes);
+    /*verilator no_inline_task*/
+    west_t request;
+    request.header = make_header(wave, access, mask);
+    request.lanes = lanes;
+    return request;
+  endfunction
+
+  function automatic west_t fault_request(logic [5:0] wave, logic [PAGE_BITS-1:0] page);
+    return request_of(wave, CLASS_LOAD, '1, lanes_one_line(page));
+  endfunction
+
+  function automatic west_t follower(logic [5:0] wave);
+    return request_of(wave, random_access(), random_mask(), lanes_random(0));
+  endfunction
+
+  task automatic send(west_t request, output int id);
+    int handle;
+    handle = u_coalescer.push(request, -1);
+    while (u_coalescer.sent_id[handle] < 0) begin
+      @(posedge core_clk);
+    end
+    id = u_coalescer.sent_id[handle];
+  endtask
+
+  task automatic send_quietly(west_t request);
+    void'(u_coalescer.push(request, -1));
+  endtask
+
+  task automatic wait_sent();
+    while (!u_coalescer.idle()) begin
+      @(posedge core_clk);
+    end
+    core_wait(8);
+  endtask
+
+  task automatic make_pools(int mapped, int faulting);
+    logic [PAGE_BITS-1:0] page;
+    mapped_pool.delete();
+    fault_pool.delete();
+    for (int index = 0; index < mapped; index++) begin
+      mapped_pool.push_back(fresh_mapped_page());
+    end
+    for (int index = 0; index < faulting; index++) begin
+      page = fresh_page();
+      case (index % 6)
+        0, 1: unmap_page(page, 1'b1);
+        2: unmap_page(page, 1'b0);
+        3: map_page(page, 1'b1, 1'b0);
+        4: map_page(page, 1'b0, 1'b0);
+        default: begin
+          map_page(page, 1'b1, 1'b1);
+          set_other_kind(page, 4'($urandom_range(4, 14)));
+        end
+      endcase
+      fault_pool.push_back(page);
+    end
+  endtask
+
+  task automatic exclude_waves(int low, int high);
+    for (int wave = low; wave <= high; wave++) begin
+      wave_excluded[wave] = 1'b1;
+    end
+  endtask
+
+  // HANDLER CONTROL
+  task automatic service_on();
+    u_handler.service = 1'b1;
+    write_register(REG_CONTROL, 32'd1);
+    u_scoreboard.progress_check = 1'b1;
+  endtask
+
+  task automatic service_off();
+    u_handler.service = 1'b0;
+    u_scoreboard.progress_check = 1'b0;
+    while (u_handler.serving) begin
+      @(posedge fabric_clk);
+    end
+    write_register(REG_CONTROL, 32'd0);
+  endtask
+
+  task automatic expect_ok(bit ok, string what);
+    if (!ok) begin
+      frb_ref_model::fail($sformatf("%s did not complete with OKAY", what));
+    end
+  endtask
+
+  task automatic read_register(logic [7:0] offset, output logic [31:0] data);
+    bit ok;
+    u_handler.read_reg(offset, data, ok);
+    expect_ok(ok, $sformatf("read of offset 0x%02h", offset));
+  endtask
+
+  task automatic write_register(logic [7:0] offset, logic [31:0] data);
+    bit ok;
+    u_handler.write_reg(offset, data, ok);
+    expect_ok(ok, $sformatf("write of offset 0x%02h", offset));
+  endtask
+
+  task automatic pending_reports(output int pending);
+    logic [31:0] pointers;
+    read_register(REG_RING_POINTERS, pointers);
+    pending = 8'(pointers[15:8] - pointers[7:0]);
+  endtask
+
+  // Waits for at least the given number of pending reports, then reads and frees all of them.
+  task automatic collect_ring(int at_least, int timeout_cycles, output logic [63:0] reports [$]);
+    int pending;
+    int waited;
+    logic [63:0] report;
+    logic [31:0] pointers;
+    real accept_ns;
+    bit ok;
+    reports.delete();
+    waited = 0;
+    pending_reports(pending);
+    while (pending < at_least) begin
+      fabric_wait(20);
+      waited += 20;
+      if (waited * FABRIC_PERIOD_NS > timeout_cycles * core_period_ns) begin
+        frb_ref_model::fail($sformatf("only %0d of %0d reports in the ring", pending, at_least));
+        return;
+      end
+      pending_reports(pending);
+    end
+    for (int index = 0; index < pending; index++) begin
+      u_handler.read_report(report, accept_ns, ok);
+      expect_ok(ok, "report read");
+      void'(frb_ref_model::check_report(report, accept_ns));
+      reports.push_back(report);
+      read_register(REG_RING_POINTERS, pointers);
+      write_register(REG_RING_POINTERS, {24'd0, 8'(pointers[7:0] + 8'd1)});
+    end
+  endtask
+
+  // One process reads the ring for every step of a test, so that the checks of a report are built once.
+  int collect_at_least = 0;
+  int collect_timeout = 0;
+  bit collect_start = '0;
+  bit collect_done = '0;
+  logic [63:0] collected [$];
+
+  task automatic collect(int at_least, int timeout_cycles, output logic [63:0] reports [$]);
+    collect_at_least = at_least;
+    collect_timeout = timeout_cycles;
+    collect_done = 1'b0;
+    collect_start = 1'b1;
+    while (!collect_done) begin
+      @(posedge fabric_clk);
+    end
+    reports = collected;
+  endtask
+
+  initial begin
+    forever begin
+      wait (collect_start);
+      collect_start = 1'b0;
+      collect_ring(collect_at_least, collect_timeout, collected);
+      collect_done = 1'b1;
+    end
+  end
+
+  function automatic logic [4:0] report_slot(logic [63:0] report);
+    return report[RPT_SLOT_LSB +: 5];
+  endfunction
+
+  function automatic logic [5:0] report_wave(logic [63:0] report);
+    return report[RPT_WAVE_LSB +: 6];
+  endfunction
+
+  function automatic logic [PAGE_BITS-1:0] report_page(logic [63:0] report);
+    return report[RPT_PAGE_LSB +: PAGE_BITS];
+  endfunction
+
+  function automatic logic [3:0] report_kind(logic [63:0] report);
+    return report[RPT_KIND_LSB +: 4];
+  endfunction
+
+  task automatic resolve_report(logic [63:0] report);
+    frb_tb_page_table::resolve(report_page(report), report_kind(report));
+  endtask
+
+  task automatic release_slot(logic [4:0] slot);
+    bit ok;
+    u_handler.release_slot(slot, ok);
+    expect_ok(ok, $sformatf("release of slot %0d", slot));
+  endtask
+
+  task automatic release_wave(logic [5:0] wave, logic [31:0] mask);
+    bit ok;
+    u_handler.release_wave(wave, mask, ok);
+    expect_ok(ok, $sformatf("release of wave %0d", wave));
+  endtask
+
+  task automatic wait_released(logic [5:0] wave, int since, int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (frb_ref_model::last_release_cycle[wave] < since || frb_ref_model::parked[wave]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > timeout_cycles) begin
+        frb_ref_model::fail($sformatf("wave %0d not released within %0d cycles", wave, timeout_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_parked(logic [5:0] wave);
+    int waited;
+    waited = 0;
+    while (!frb_ref_model::parked[wave]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 200) begin
+        frb_ref_model::fail($sformatf("wave %0d is not parked", wave));
+        return;
+      end
+    end
+  endtask
+
+  // A wave that still waits on a fault must not replay.
+  task automatic expect_no_replay(logic [5:0] wave, int cycles);
+    int earlier;
+    earlier = frb_ref_model::last_transfer[wave];
+    core_wait(cycles);
+    if (frb_ref_model::last_transfer[wave] != earlier) begin
+      frb_ref_model::fail($sformatf("wave %0d replayed in cycle %0d while a fault of it was unresolved", wave,
+                                    frb_ref_model::last_transfer[wave]));
+    end
+  endtask
+
+  task automatic arm_injection(logic [4:0] lane, int bit_a, int bit_b, bit double_error);
+    logic [31:0] value;
+    value = {11'd0, 1'b1, double_error, 7'(bit_b), 7'(bit_a), lane};
+    write_register(REG_INJECT, value);
+    read_register(REG_INJECT, value);
+  endtask
+
+  // Core reset of the given length, starting in a given core cycle.
+  task automatic plan_core_reset(int from, int length);
+    core_reset_from.push_back(from);
+    core_reset_until.push_back(from + length);
+  endtask
+
+  task automatic plan_fabric_reset(int from, int length);
+    fabric_reset_from.push_back(from);
+    fabric_reset_until.push_back(from + length);
+  endtask
+
+  // Waits for the end of the last planned fabric reset, leaving one cycle to set up an access in its first cycle.
+  task automatic wait_fabric_reset_over();
+    while (fabric_cycle + 2 < fabric_reset_until[$]) begin
+      @(posedge fabric_clk);
+    end
+  endtask
+
+  task automatic wait_core_reset_done();
+    while (core_reset_at(core_cycle) || core_reset_at(core_cycle + 1) || frb_ref_model::in_core_reset) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // END OF A RUN
+  task automatic finish_test();
+    logic [31:0] status;
+    logic [31:0] pointers;
+    logic [31:0] counts;
+    int waited;
+    u_coalescer.background = 1'b0;
+    u_scoreboard.slot_request_forbidden = 1'b0;
+    u_scoreboard.slot_request_full_check = 1'b0;
+    wait_sent();
+    if (!u_handler.service) begin
+      service_on();
+    end
+    u_handler.delay_max = 2;
+    waited = 0;
+    while (!frb_ref_model::quiet() || frb_ref_model::bad_reports_pending()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 30000) begin
+        frb_ref_model::fail($sformatf("work left at the end of the run%s",
+                                      frb_ref_model::bad_reports_pending() ? ", with an uncorrectable report unread" : ""));
+      end
+    end
+
+    // drained ring, free log, counts
+    waited = 0;
+    core_wait(200);
+    while (irq_fault === 1'b1 || u_handler.bus_lock) begin
+      fabric_wait(1);
+      waited++;
+      if (waited > 4000) begin
+        frb_ref_model::fail("the interrupt stays high after the handler drained the ring");
+      end
+    end
+    service_off();
+    read_register(REG_STATUS, status);
+    if (status[7:0] != 0 || status[16:8] != ENTRIES) begin
+      frb_ref_model::fail($sformatf("STATUS at the end of the run is %h, expected an empty ring and %0d free entries", status,
+                                    ENTRIES));
+    end
+    read_register(REG_RING_POINTERS, pointers);
+    if (pointers[15:8] != pointers[7:0]) begin
+      frb_ref_model::fail($sformatf("RING_POINTERS at the end of the run is %h", pointers));
+    end
+    read_register(REG_ECC_COUNTS, counts);
+    fabric_wait(8);
+    if (irq_fault !== 1'b0) begin
+      frb_ref_model::fail("irq_fault is high with the ring empty");
+    end
+
+    $display("SUMMARY test %s seed %0d: %0d requests, %0d passed through, %0d replay transfers, %0d reports, %0d re-reports, %0d uncorrectable reports, %0d releases, ECC_COUNTS %h, %0d core cycles",
+             test_name, seed, frb_ref_model::request_count, frb_ref_model::pass_count,
+             frb_ref_model::replay_transfer_count, frb_ref_model::report_count, frb_ref_model::rereport_count,
+             frb_ref_model::bad_report_count, frb_ref_model::releases.size(), counts, core_cycle);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (frb_ref_model::errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", frb_ref_model::errors);
+    end
+    $finish;
+  endtask
+
+  // WORKLOAD
+  // Sustained pass-through traffic over every wave, then one short fault and replay.
+  task automatic test_workload();
+    int first;
+    int last;
+    int window;
+    int pass;
+    real figure;
+    real expected;
+    int id;
+    logic [PAGE_BITS-1:0] page;
+    make_pools(64, 0);
+    background_percent = 100;
+    background_fault_percent = 0;
+    u_coalescer.background = 1'b1;
+    core_wait(40);
+
+    // steady window
+    u_scoreboard.slot_request_forbidden = 1'b1;
+    first = core_cycle + 1;
+    $display("FIGURE workload_start_ns %0.3f", $realtime);
+    window = 1500;
+    core_wait(window);
+    last = core_cycle;
+    $display("FIGURE workload_end_ns %0.3f", $realtime);
+    u_scoreboard.slot_request_forbidden = 1'b0;
+    pass = u_scoreboard.total_pass[last] - u_scoreboard.total_pass[first - 1];
+    figure = real'(pass) / real'(last - first + 1);
+    $display("FIGURE requests_per_cycle %0.4f", figure);
+    expected = real'(LANES_PER_CYCLE) / real'(LANES);
+    if (figure < expected - 0.001) begin
+      frb_ref_model::fail($sformatf("%0.4f requests per cycle in the workload, expected %0.2f", figure, expected));
+    end
+
+    // one wave faults and replays while the traffic goes on
+    exclude_waves(5, 5);
+    service_on();
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    send(fault_request(6'd5, page), id);
+    for (int index = 0; index < 10; index++) begin
+      send_quietly(follower(6'd5));
+    end
+    wait_released(6'd5, 0, 4000);
+    core_wait(100);
+    finish_test();
+  endtask
+
+  // REPLAY
+  // replay_lines_per_slot counts, from the first to the last replay transfer of the measured wave, the replay
+  // transfers divided by the east slots that carried no pass-through request. Background traffic fills every
+  // west slot that the block does not ask to keep empty.
+  task automatic test_replay();
+    int id;
+    int first;
+    int last;
+    int lines;
+    int offered;
+    logic [PAGE_BITS-1:0] page;
+    logic [PAGE_BITS-1:0] other_page;
+    logic [LANE_VECTOR_BITS-1:0] lanes;
+    logic [47:0] address;
+    make_pools(32, 0);
+    exclude_waves(9, 10);
+    background_percent = 100;
+    u_coalescer.background = 1'b1;
+    service_off();
+    core_wait(30);
+
+    // measured wave: a fault and 48 followers of one or two lines
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    send(fault_request(6'd9, page), id);
+    for (int index = 0; index < 48; index++) begin
+      if (index % 3 == 2) begin
+        send_quietly(request_of(6'd9, random_access(), '1, lanes_stride(fresh_mapped_page(), 12'h100, 8)));
+      end else begin
+        send_quietly(request_of(6'd9, random_access(), random_mask(), lanes_one_line(mapped_pool[index % 32])));
+      end
+    end
+
+    // a second wave with many lines in one entry, its lines out of lane order
+    other_page = fresh_page();
+    unmap_page(other_page, 1'b1);
+    send(request_of(6'd10, CLASS_STORE, '1, lanes_stride(other_page, 12'h000, 128)), id);
+    lanes = lanes_stride(mapped_pool[3], 12'h000, 4);
+    for (int lane = 0; lane < LANES; lane++) begin
+      address = {mapped_pool[3], 12'h000} + 48'(((lane * 7) % 4) * 128 + lane * 4);
+      lanes[lane*LANE_BITS +: VA_BITS] = address;
+    end
+    send(request_of(6'd10, CLASS_LOAD, '1, lanes), id);
+    wait_sent();
+    core_wait(50);
+
+    service_on();
+    wait_released(6'd9, 0, 6000);
+    wait_released(6'd10, 0, 6000);
+
+    // the figure, over the measured wave's replay
+    first = replay_first_cycle;
+    last = frb_ref_model::last_transfer[9];
+    lines = u_scoreboard.total_replay[last] - u_scoreboard.total_replay[first - 1];
+    offered = u_scoreboard.total_offered[last] - u_scoreboard.total_offered[first - 1];
+    $display("FIGURE replay_lines_per_slot %0.3f", real'(lines) / real'(offered));
+    $display("replay of wave 9 from cycle %0d to %0d: %0d transfers in %0d slots without a pass-through request",
+             first, last, lines, offered);
+    finish_test();
+  endtask
+
+  // First replay transfer of wave 9, for the replay figure
+  int replay_first_cycle = -1;
+
+  always @(posedge core_clk) begin
+    if (replay_first_cycle < 0 && east_valid === 1'b1 && east_replay === 1'b1 && east_header[5:0] == 6'd9 &&
+        test_name == "replay") begin
+      replay_first_cycle = core_cycle;
+    end
+  end
+
+  // PAGES
+  task automatic test_pages();
+    int first_id;
+    int middle_id;
+    int second_id;
+    logic [63:0] first_report;
+    logic [63:0] filler_reports [$];
+    int id;
+    logic [PAGE_BITS-1:0] page_a;
+    logic [PAGE_BITS-1:0] page_b;
+    logic [PAGE_BITS-1:0] pages [$];
+    logic [63:0] reports [$];
+    logic [31:0] mask;
+    make_pools(32, 12);
+    exclude_waves(3, 6);
+    background_percent = 70;
+    u_coalescer.background = 1'b1;
+    service_off();
+
+    // a follower faults on a second page while the table is full, and the replay stops at it
+    page_a = fresh_page();
+    page_b = fresh_page();
+    unmap_page(page_a, 1'b1);
+    unmap_page(page_b, 1'b1);
+    send(fault_request(6'd3, page_a), first_id);
+    collect(1, 3000, reports);
+    first_report = reports[0];
+    pages.delete();
+    for (int index = 0; index < SLOTS - 1; index++) begin
+      pages.push_back(fresh_page());
+      unmap_page(pages[index], 1'b1);
+    end
+    send(request_of(6'd6, CLASS_LOAD, '1, lanes_pages(pages)), id);
+    collect(SLOTS - 1, 3000, filler_reports);
+    send(follower(6'd3), middle_id);
+    send(request_of(6'd3, CLASS_STORE, '1, lanes_one_line(page_b)), second_id);
+    send_quietly(follower(6'd3));
+    wait_sent();
+    core_wait(200);
+    collect(0, 3000, reports);
+    if (reports.size() != 0) begin
+      frb_ref_model::fail("a page was reported with the de-duplication table full");
+    end
+    resolve_report(first_report);
+    release_slot(report_slot(first_report));
+    core_wait(300);
+    if (frb_ref_model::requests[first_id].state != frb_ref_model::ST_DONE ||
+        frb_ref_model::requests[middle_id].state != frb_ref_model::ST_DONE ||
+        frb_ref_model::requests[second_id].transfer_next != 0) begin
+      frb_ref_model::fail("wave 3 did not replay up to its follower that faulted on a second page");
+    end
+    mask = '0;
+    foreach (filler_reports[index]) begin
+      resolve_report(filler_reports[index]);
+      mask |= 32'd1 << report_slot(filler_reports[index]);
+    end
+    release_wave(6'd6, mask);
+    collect(1, 3000, reports);
+    if (report_page(reports[0]) != page_b) begin
+      frb_ref_model::fail("the second page of wave 3 was not reported once the table had room");
+    end
+    resolve_report(reports[0]);
+    release_wave(6'd3, 32'd1 << report_slot(reports[0]));
+    wait_released(6'd3, 0, 3000);
+    wait_released(6'd6, 0, 3000);
+
+    // a gather over two pages waits for both
+    page_a = fresh_page();
+    page_b = fresh_page();
+    unmap_page(page_a, 1'b1);
+    unmap_page(page_b, 1'b1);
+    pages = {page_a, page_b};
+    send(request_of(6'd4, CLASS_LOAD, '1, lanes_pages(pages)), id);
+    collect(2, 3000, reports);
+    if (reports.size() != 2) begin
+      frb_ref_model::fail($sformatf("a gather over two pages gave %0d reports", reports.size()));
+    end
+    resolve_report(reports[0]);
+    release_slot(report_slot(reports[0]));
+    expect_no_replay(6'd4, 300);
+    resolve_report(reports[1]);
+    release_wave(6'd4, 32'd1 << report_slot(reports[1]));
+    wait_released(6'd4, 0, 3000);
+
+    // release by wave with a mask of resolved slots, in two steps
+    pages = {fresh_page(), fresh_page(), fresh_page()};
+    foreach (pages[index]) begin
+      unmap_page(pages[index], 1'b1);
+    end
+    send(fault_request(6'd5, pages[0]), id);
+    send(request_of(6'd5, CLASS_LOAD, '1, lanes_pages(pages)), id);
+    collect(3, 3000, reports);
+    mask = '0;
+    for (int index = 0; index < 2; index++) begin
+      resolve_report(reports[index]);
+      mask |= 32'd1 << report_slot(reports[index]);
+    end
+    release_wave(6'd5, mask);
+    expect_no_replay(6'd5, 300);
+    resolve_report(reports[2]);
+    release_wave(6'd5, 32'd1 << report_slot(reports[2]));
+    wait_released(6'd5, 0, 3000);
+
+    // faults on many pages with the handler at work
+    background_fault_percent = 3;
+    exclude_waves(0, 0);
+    for (int wave = 3; wave <= 6; wave++) begin
+      wave_excluded[wave] = 1'b0;
+    end
+    service_on();
+    core_wait(1200);
+    finish_test();
+  endtask
+
+  // APPEND
+  // Followers arrive while the wave replays, and around the cycle of its release.
+  task automatic test_append();
+    int id;
+    int trial;
+    int release_cycle;
+    int accept_cycle;
+    int wanted;
+    int target;
+    int delay;
+    int count;
+    int offset;
+    bit covered [-6:8];
+    bit complete;
+    logic [PAGE_BITS-1:0] page;
+    make_pools(32, 0);
+    exclude_waves(7, 8);
+    background_percent = 80;
+    u_coalescer.background = 1'b1;
+    service_on();
+    u_handler.delay_max = 1;
+
+    // appends during a long replay
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    send(fault_request(6'd7, page), id);
+    for (int index = 0; index < 20; index++) begin
+      send_quietly(follower(6'd7));
+    end
+    wait_sent();
+    for (int index = 0; index < 24; index++) begin
+      core_wait($urandom_range(1, 12));
+      send(follower(6'd7), id);
+    end
+    wait_released(6'd7, 0, 6000);
+
+    // followers aimed at the cycles around the release, from the delay seen between release write and pulse
+    background_percent = 40;
+    u_handler.policy = u_handler.POLICY_SLOT;
+    delay = 1 << 20;
+    complete = 1'b0;
+    for (trial = 0; trial < 60 && !complete; trial++) begin
+      page = fresh_page();
+      unmap_page(page, 1'b1);
+      release_cycle = frb_ref_model::last_release_cycle[8];
+      count = frb_ref_model::releases.size();
+      send(fault_request(6'd8, page), id);
+      send(follower(6'd8), id);
+      while (frb_ref_model::releases.size() == count) begin
+        @(posedge core_clk);
+      end
+      accept_cycle = frb_ref_model::cycle_of(frb_ref_model::releases[count].accept_ns);
+      wanted = -1;
+      for (offset = -1; offset >= -5; offset--) begin
+        if (!covered[offset]) begin
+          wanted = offset;
+        end
+      end
+      target = accept_cycle + ((delay < (1 << 20)) ? delay + wanted + $urandom_range(0, 2) - 1 : 40);
+      if (target > core_cycle + 2) begin
+        core_wait(target - core_cycle - 2);
+      end
+      send(follower(6'd8), id);
+      for (int index = 0; index < 5; index++) begin
+        core_wait($urandom_range(1, 3));
+        send(follower(6'd8), id);
+      end
+      wait_released(6'd8, release_cycle + 1, 3000);
+      core_wait(12);
+      release_cycle = frb_ref_model::last_release_cycle[8];
+      if (delay == (1 << 20)) begin
+        delay = release_cycle - accept_cycle;
+      end else if (release_cycle - accept_cycle < delay + 6) begin
+        delay = (delay + release_cycle - accept_cycle + 1) / 2;
+      end
+      for (int other = frb_ref_model::request_count - 1; other >= 0 && other > frb_ref_model::request_count - 100; other--) begin
+        if (frb_ref_model::requests[other].wave == 6'd8) begin
+          offset = frb_ref_model::requests[other].present - release_cycle;
+          if (offset >= -6 && offset <= 8) begin
+            covered[offset] = 1'b1;
+          end
+        end
+      end
+      complete = 1'b1;
+      for (offset = -5; offset <= 6; offset++) begin
+        complete &= covered[offset];
+      end
+    end
+    $display("followers seen from 5 cycles before to 6 cycles after the release pulse in %0d trials:", trial);
+    for (offset = -6; offset <= 8; offset++) begin
+      $display("  offset %0d: %0s", offset, covered[offset] ? "seen" : "not seen");
+    end
+    if (!complete) begin
+      frb_ref_model::fail("followers did not reach every cycle from 5 before to 6 after a release pulse");
+    end
+    finish_test();
+  endtask
+
+  // DEDUP
+  task automatic test_dedup();
+    int id;
+    logic [PAGE_BITS-1:0] page;
+    logic [PAGE_BITS-1:0] shared_page;
+    logic [PAGE_BITS-1:0] own_page;
+    logic [PAGE_BITS-1:0] pages [$];
+    logic [63:0] reports [$];
+    logic [63:0] more [$];
+    logic [4:0] slot;
+    logic [31:0] mask;
+    logic [LANE_VECTOR_BITS-1:0] lanes;
+    int kinds;
+    logic [2:0] waiting;
+    make_pools(32, 0);
+    exclude_waves(20, 31);
+    background_percent = 60;
+    u_coalescer.background = 1'b1;
+    service_off();
+
+    // one page for three waves gives one report
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    send(fault_request(6'd20, page), id);
+    send(fault_request(6'd21, page), id);
+    send(fault_request(6'd22, page), id);
+    core_wait(200);
+    collect(1, 3000, reports);
+    core_wait(200);
+    collect(0, 3000, more);
+    if (reports.size() + more.size() != 1) begin
+      frb_ref_model::fail($sformatf("one page in three waves gave %0d reports", reports.size() + more.size()));
+    end
+    slot = report_slot(reports[0]);
+
+    // release by wave re-reports the slot for the lowest wave still waiting
+    resolve_report(reports[0]);
+    waiting = 3'b111;
+    for (int step = 0; step < 2; step++) begin
+      waiting[report_wave(reports[0]) - 20] = 1'b0;
+      release_wave(report_wave(reports[0]), 32'd1 << slot);
+      collect(1, 3000, reports);
+      if (reports.size() != 1 || report_slot(reports[0]) != slot || report_page(reports[0]) != page) begin
+        frb_ref_model::fail($sformatf("release by wave of a shared slot gave %0d reports, not one re-report of slot %0d",
+                                      reports.size(), slot));
+      end
+      if (report_wave(reports[0]) != 6'(20 + (waiting[0] ? 0 : (waiting[1] ? 1 : 2)))) begin
+        frb_ref_model::fail($sformatf("re-report names wave %0d, not the lowest wave still waiting", report_wave(reports[0])));
+      end
+    end
+    release_wave(report_wave(reports[0]), 32'd1 << slot);
+    core_wait(300);
+    collect(0, 3000, more);
+    if (more.size() != 0) begin
+      frb_ref_model::fail("release by wave of a slot that no other wave holds gave a report");
+    end
+    for (int wave = 20; wave <= 22; wave++) begin
+      wait_released(6'(wave), 0, 3000);
+    end
+
+    // one page with two kinds gives two reports
+    page = fresh_page();
+    map_page(page, 1'b0, 1'b0);
+    send(request_of(6'd23, CLASS_LOAD, '1, lanes_one_line(page)), id);
+    send(request_of(6'd24, CLASS_STORE, '1, lanes_one_line(page)), id);
+    collect(2, 3000, reports);
+    kinds = 0;
+    foreach (reports[index]) begin
+      kinds |= 1 << report_kind(reports[index]);
+      resolve_report(reports[index]);
+      release_slot(report_slot(reports[index]));
+    end
+    if (reports.size() != 2 || kinds != ((1 << KIND_READ) | (1 << KIND_WRITE))) begin
+      frb_ref_model::fail($sformatf("one page with a read and a write fault gave %0d reports", reports.size()));
+    end
+
+    // one page across quarters and across requests of one wave gives one report
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    lanes = lanes_random(0);
+    for (int lane = 5; lane < LANES; lane += 8) begin
+      lanes[lane*LANE_BITS + 12 +: PAGE_BITS] = page;
+    end
+    send(request_of(6'd25, CLASS_LOAD, '1, lanes), id);
+    send(request_of(6'd25, CLASS_LOAD, '1, lanes_stride(page, 12'h000, 64)), id);
+    core_wait(100);
+    collect(1, 3000, reports);
+    core_wait(100);
+    collect(0, 3000, more);
+    if (reports.size() + more.size() != 1) begin
+      frb_ref_model::fail($sformatf("one page over four quarters and two requests gave %0d reports",
+                                    reports.size() + more.size()));
+    end
+    resolve_report(reports[0]);
+    release_slot(report_slot(reports[0]));
+    wait_released(6'd25, 0, 3000);
+
+    // release by wave leaves the wave's other slots held
+    shared_page = fresh_page();
+    own_page = fresh_page();
+    unmap_page(shared_page, 1'b1);
+    unmap_page(own_page, 1'b1);
+    pages = {shared_page, own_page};
+    send(request_of(6'd30, CLASS_LOAD, '1, lanes_pages(pages)), id);
+    core_wait(100);
+    send(fault_request(6'd31, shared_page), id);
+    collect(2, 3000, reports);
+    core_wait(100);
+    collect(0, 3000, more);
+    if (reports.size() + more.size() != 2) begin
+      frb_ref_model::fail($sformatf("two pages shared by two waves gave %0d reports", reports.size() + more.size()));
+    end
+    foreach (reports[index]) begin
+      resolve_report(reports[index]);
+      if (report_page(reports[index]) == shared_page) begin
+        slot = report_slot(reports[index]);
+      end else begin
+        mask = 32'd1 << report_slot(reports[index]);
+      end
+    end
+    release_wave(6'd30, 32'd1 << slot);
+    collect(1, 3000, reports);
+    if (report_wave(reports[0]) != 6'd31 || report_slot(reports[0]) != slot) begin
+      frb_ref_model::fail("release by wave 30 did not re-report the shared slot for wave 31");
+    end
+    expect_no_replay(6'd30, 300);
+    release_slot(slot);
+    wait_released(6'd31, 0, 3000);
+    expect_no_replay(6'd30, 100);
+    release_wave(6'd30, mask);
+    wait_released(6'd30, 0, 3000);
+    finish_test();
+  endtask
+
+  // FULL
+  task automatic test_full();
+    logic [31:0] pointers;
+    int id;
+    int pending;
+    int earlier;
+    logic [31:0] status;
+    logic [PAGE_BITS-1:0] pages [$];
+    logic [PAGE_BITS-1:0] blocker;
+    logic [63:0] reports [$];
+    int count;
+    make_pools(32, 0);
+    exclude_waves(40, 52);
+    background_percent = 50;
+    u_coalescer.background = 1'b1;
+    service_off();
+
+    // a 32-page gather while another wave holds a slot fills the table
+    blocker = fresh_page();
+    unmap_page(blocker, 1'b1);
+    send(fault_request(6'd41, blocker), id);
+    pages.delete();
+    for (int index = 0; index < 32; index++) begin
+      pages.push_back(fresh_page());
+      unmap_page(pages[index], 1'b1);
+    end
+    send(request_of(6'd40, CLASS_LOAD, '1, lanes_pages(pages)), id);
+    core_wait(400);
+    pending_reports(pending);
+    if (pending != SLOTS) begin
+      frb_ref_model::fail($sformatf("%0d reports with the de-duplication table full, expected %0d", pending, SLOTS));
+    end
+
+    // the interrupt follows IRQ_ENABLE
+    if (irq_fault !== 1'b0) begin
+      frb_ref_model::fail("irq_fault is high with IRQ_ENABLE at 0");
+    end
+    write_register(REG_CONTROL, 32'd1);
+    fabric_wait(12);
+    if (irq_fault !== 1'b1) begin
+      frb_ref_model::fail("irq_fault stays low with reports in the ring and IRQ_ENABLE at 1");
+    end
+    write_register(REG_CONTROL, 32'd0);
+
+    // releasing the blocker lets the last page in, and the gather replays
+    u_handler.policy = u_handler.POLICY_SLOT;
+    service_on();
+    wait_released(6'd41, 0, 4000);
+    wait_released(6'd40, 0, 8000);
+    count = 0;
+    foreach (u_handler.last_reports[index]) begin
+      if (report_wave(u_handler.last_reports[index]) == 6'd40) begin
+        count++;
+      end
+    end
+    if (count != 32) begin
+      frb_ref_model::fail($sformatf("the 32-page gather gave %0d reports", count));
+    end
+    service_off();
+
+    // a full ring: 32-page gathers of four waves, released blindly by wave
+    for (int wave = 42; wave <= 45; wave++) begin
+      pages.delete();
+      for (int index = 0; index < 32; index++) begin
+        pages.push_back(fresh_page());
+        unmap_page(pages[index], 1'b1);
+      end
+      send(request_of(6'(wave), CLASS_LOAD, '1, lanes_pages(pages)), id);
+      core_wait(400);
+      pending_reports(pending);
+      if (wave < 45 && pending != (wave - 41) * SLOTS) begin
+        frb_ref_model::fail($sformatf("%0d reports pending, expected %0d", pending, (wave - 41) * SLOTS));
+      end
+      foreach (pages[index]) begin
+        frb_tb_page_table::resolve(pages[index], KIND_NOT_PRESENT);
+      end
+      release_wave(6'(wave), '1);
+    end
+    pending_reports(pending);
+    if (pending > RING_DEPTH || pending <= 3 * SLOTS) begin
+      frb_ref_model::fail($sformatf("%0d reports pending in the full ring", pending));
+    end
+    earlier = pending;
+    blocker = fresh_page();
+    unmap_page(blocker, 1'b1);
+    send(fault_request(6'd46, blocker), id);
+    core_wait(300);
+    pending_reports(pending);
+    if (pending != earlier) begin
+      frb_ref_model::fail($sformatf("a fault was reported into a full ring (%0d reports pending, %0d before)", pending,
+                                    earlier));
+    end
+    // the reports of the three waves already replayed are freed in one pointer write
+    read_register(REG_RING_POINTERS, pointers);
+    write_register(REG_RING_POINTERS, {24'd0, 8'(pointers[7:0] + 8'(3 * SLOTS))});
+    u_handler.policy = u_handler.POLICY_WAVE;
+    service_on();
+    wait_released(6'd45, 0, 12000);
+    wait_released(6'd46, 0, 12000);
+    service_off();
+
+    // a full log keeps the slot request high
+    u_coalescer.background = 1'b0;
+    wait_sent();
+    blocker = fresh_page();
+    unmap_page(blocker, 1'b1);
+    send(fault_request(6'd50, blocker), id);
+    for (int index = 0; index < ENTRIES + 40; index++) begin
+      send_quietly(request_of(6'd50, random_access(), random_mask(), lanes_one_line(mapped_pool[index % 32])));
+    end
+    u_scoreboard.slot_request_full_check = 1'b1;
+    core_wait(ENTRIES * BEATS + 300);
+    if (u_coalescer.idle()) begin
+      frb_ref_model::fail("the coalescer sent every follower of a wave into a log that should have filled");
+    end
+    read_register(REG_STATUS, status);
+    $display("log holds %0d entries, STATUS %h, slot requests in the last 200 cycles: %0d", frb_ref_model::captured_live,
+             status, u_scoreboard.total_slot_request[core_cycle] - u_scoreboard.total_slot_request[core_cycle - 200]);
+    if (u_scoreboard.total_slot_request[core_cycle] - u_scoreboard.total_slot_request[core_cycle - 200] != 200) begin
+      frb_ref_model::fail("west_slot_req is not held high with the log full and no release");
+    end
+    u_scoreboard.slot_request_full_check = 1'b0;
+    u_handler.policy = u_handler.POLICY_MIXED;
+    service_on();
+    wait_released(6'd50, 0, 12000);
+    finish_test();
+  endtask
+
+  // ECC
+  task automatic test_ecc();
+    int id;
+    logic [PAGE_BITS-1:0] page;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [63:0] reports [$];
+    make_pools(32, 0);
+    exclude_waves(55, 57);
+    background_percent = 50;
+    u_coalescer.background = 1'b1;
+    service_off();
+
+    // register behaviour
+    write_register(REG_INJECT, 32'h0007_F0A5);
+    read_register(REG_INJECT, value);
+
+    // a parked wave takes the injected requests
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    send(fault_request(6'd55, page), id);
+    wait_parked(6'd55);
+    core_wait(20);
+
+    // single error inside the lane mask
+    arm_injection(5'd3, $urandom_range(0, 119), 0, 1'b0);
+    send(request_of(6'd55, CLASS_STORE, 32'hFFFF_00FF, lanes_random(0)), id);
+    core_wait(20);
+    read_register(REG_INJECT, value);
+
+    // single error in a check bit
+    arm_injection(5'd17, $urandom_range(120, 127), 0, 1'b0);
+    send(request_of(6'd55, CLASS_LOAD, '1, lanes_random(0)), id);
+    core_wait(20);
+
+    // double error inside the lane mask
+    arm_injection(5'd9, 10, 70, 1'b1);
+    send(request_of(6'd55, CLASS_LOAD, '1, lanes_stride(mapped_pool[1], 12'h000, 16)), id);
+    core_wait(20);
+    read_register(REG_INJECT, value);
+
+    // errors on lanes outside the lane mask are not counted
+    arm_injection(5'd20, 44, 0, 1'b0);
+    send(request_of(6'd55, CLASS_LOAD, 32'h000F_FFFF, lanes_random(0)), id);
+    core_wait(20);
+    arm_injection(5'd31, 5, 99, 1'b1);
+    send(request_of(6'd55, CLASS_LOAD, 32'h7FFF_FFFF, lanes_random(0)), id);
+    core_wait(20);
+
+    // single error on a faulted lane of a faulted request
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    arm_injection(5'd0, 13, 0, 1'b0);
+    send(fault_request(6'd56, page), id);
+    core_wait(20);
+
+    // double error on one lane of a request on a single line
+    arm_injection(5'd30, 0, 127, 1'b1);
+    send(request_of(6'd55, CLASS_STORE, '1, lanes_one_line(mapped_pool[2])), id);
+    core_wait(20);
+
+    service_on();
+    wait_released(6'd55, 0, 6000);
+    wait_released(6'd56, 0, 6000);
+    finish_test();
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    int id;
+    int start;
+    int length;
+    int fabric_start;
+    logic [31:0] value;
+    logic [PAGE_BITS-1:0] page;
+    logic [63:0] reports [$];
+    bit ok;
+    bit error;
+    bit aborted;
+    real accept_ns;
+    make_pools(32, 12);
+    exclude_waves(12, 15);
+    background_percent = 80;
+    background_fault_percent = 4;
+    u_coalescer.background = 1'b1;
+    service_on();
+    core_wait(300);
+
+    // alone in mid-traffic, with a request and an access right after it
+    for (int round = 0; round < 3; round++) begin
+      length = CORE_RESET_MIN + $urandom_range(0, 8);
+      if (round % 2 == 0) begin
+        service_off();
+      end
+      start = core_cycle + 30;
+      plan_core_reset(start, length);
+      void'(u_coalescer.push(request_of(6'(40 + round), CLASS_LOAD, '1, lanes_one_line(mapped_pool[round])), start + length));
+      if (round % 2 == 0) begin
+        while (core_cycle < start + length - 1) begin
+          @(posedge core_clk);
+        end
+        u_handler.access(1'b0, (round == 0) ? REG_STATUS : REG_RING_POINTERS, 32'd0, fabric_cycle + 2, value, error,
+                         aborted, accept_ns);
+        core_wait(40);
+        u_handler.recover_error();
+        service_on();
+      end
+      core_wait(200 + $urandom_range(200));
+    end
+
+    // a release of a slot read before the reset ends in ERROR while CORE_RESET_SEEN is set
+    service_off();
+    u_coalescer.background = 1'b0;
+    wait_sent();
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    send(fault_request(6'd12, page), id);
+    collect(1, 3000, reports);
+    resolve_report(reports[0]);
+    plan_core_reset(core_cycle + 10, CORE_RESET_MIN);
+    wait_core_reset_done();
+    core_wait(30);
+    read_register(REG_FLAGS, value);
+    u_handler.release_slot(report_slot(reports[0]), ok);
+    if (ok) begin
+      frb_ref_model::fail("release of a slot from before the core reset completed with OKAY");
+    end
+    write_register(REG_FLAGS, 32'd1);
+    read_register(REG_FLAGS, value);
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    send(fault_request(6'd12, page), id);
+    collect(1, 3000, reports);
+    resolve_report(reports[0]);
+    release_slot(report_slot(reports[0]));
+    wait_released(6'd12, 0, 3000);
+
+    // a release racing the core reset, at each offset
+    for (int offset = -4; offset < 28; offset += 3) begin
+      page = fresh_page();
+      unmap_page(page, 1'b1);
+      send(fault_request(6'd13, page), id);
+      collect(1, 3000, reports);
+      resolve_report(reports[0]);
+      fabric_start = fabric_cycle + 4;
+      start = core_cycle + int'($ceil(4.0 * FABRIC_PERIOD_NS / core_period_ns)) + offset;
+      plan_core_reset(start, CORE_RESET_MIN);
+      u_handler.access(1'b1, REG_RELEASE_SLOT, {27'd0, report_slot(reports[0])}, fabric_start, value, error, aborted,
+                       accept_ns);
+      wait_core_reset_done();
+      core_wait(20);
+      u_handler.recover_error();
+      page = fresh_page();
+      unmap_page(page, 1'b1);
+      send(fault_request(6'd13, page), id);
+      collect(1, 3000, reports);
+      expect_no_replay(6'd13, 40);
+      resolve_report(reports[0]);
+      release_slot(report_slot(reports[0]));
+      wait_released(6'd13, 0, 3000);
+    end
+    u_coalescer.background = 1'b1;
+    service_on();
+    core_wait(300);
+    finish_test();
+  endtask
+
+  // FABRIC RESET
+  task automatic test_fabric_reset();
+    int id;
+    int start;
+    logic [31:0] value;
+    logic [31:0] pointers;
+    logic [7:0] offsets [4];
+    logic [31:0] data [4];
+    logic [PAGE_BITS-1:0] page;
+    logic [PAGE_BITS-1:0] held_page;
+    logic [63:0] reports [$];
+    logic [63:0] held_reports [$];
+    bit ok;
+    bit error;
+    bit aborted;
+    real accept_ns;
+    make_pools(32, 12);
+    exclude_waves(60, 63);
+    background_percent = 60;
+    u_coalescer.background = 1'b1;
+    service_off();
+
+    // register map
+    read_register(REG_ID, value);
+    write_register(REG_ID, 32'h1234_5678);
+    read_register(REG_ID, value);
+    write_register(REG_CONTROL, 32'hFFFF_FFFE);
+    read_register(REG_CONTROL, value);
+    write_register(REG_RELEASE_MASK, 32'hA5C3_0F96);
+    read_register(REG_RELEASE_MASK, value);
+    read_register(REG_RELEASE_SLOT, value);
+    read_register(REG_RELEASE_WAVE, value);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    write_register(REG_ECC_COUNTS, 32'hFFFF_FFFF);
+    write_register(REG_RING_DATA_HI, 32'hFFFF_FFFF);
+    read_register(REG_ECC_COUNTS, value);
+    read_register(REG_FLAGS, value);
+    write_register(REG_FLAGS, 32'hFFFF_FFFF);
+    for (int offset = 'h30; offset < 'h100; offset += 4) begin
+      write_register(8'(offset), $urandom);
+      read_register(8'(offset), value);
+    end
+    read_register(REG_RING_POINTERS, pointers);
+    write_register(REG_RING_POINTERS, {24'd0, 8'(pointers[7:0] - 8'd1)});
+    write_register(REG_RING_POINTERS, {24'd0, 8'(pointers[7:0] + 8'd5)});
+    read_register(REG_RING_POINTERS, pointers);
+    read_register(REG_RING_DATA_LO, value);
+    if (value != 0) begin
+      frb_ref_model::fail("RING_DATA_LO with the ring empty does not read 0");
+    end
+    read_register(REG_RING_DATA_HI, value);
+    if (value != 0) begin
+      frb_ref_model::fail("RING_DATA_HI after an empty RING_DATA_LO read does not read 0");
+    end
+    offsets = '{REG_STATUS, REG_ID, REG_RELEASE_MASK, REG_ECC_COUNTS};
+    u_handler.read_burst(4, offsets, data, ok);
+    expect_ok(ok, "four reads back to back");
+    offsets = '{REG_CONTROL, REG_RING_POINTERS, REG_RING_POINTERS, REG_ID};
+    u_handler.read_burst(4, offsets, data, ok);
+    expect_ok(ok, "four reads back to back");
+
+    // a held wave on an unmapped page catches an invented release, a parked wave takes the injections
+    held_page = fresh_page();
+    unmap_page(held_page, 1'b1);
+    send(fault_request(6'd62, held_page), id);
+    collect(1, 3000, held_reports);
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    send(fault_request(6'd60, page), id);
+    collect(1, 3000, reports);
+
+    // a fabric reset at each cycle of a core access
+    for (int offset = 0; offset < 12; offset++) begin
+      start = fabric_cycle + 4;
+      plan_fabric_reset(start + offset, FABRIC_RESET_MIN + offset % 3);
+      u_handler.access(1'b1, REG_INJECT, {11'd0, 1'b1, 1'b0, 7'd0, 7'($urandom_range(0, 119)), 5'($urandom_range(0, 31))},
+                       start, value, error, aborted, accept_ns);
+      wait_fabric_reset_over();
+      u_handler.access(1'b0, REG_INJECT, 32'd0, fabric_reset_until[$], value, error, aborted, accept_ns);
+      send(request_of(6'd60, CLASS_LOAD, '1, lanes_one_line(mapped_pool[offset])), id);
+      core_wait(30);
+      read_register(REG_INJECT, value);
+      start = fabric_cycle + 4;
+      plan_fabric_reset(start + offset, FABRIC_RESET_MIN);
+      u_handler.access(1'b0, (offset % 2) ? REG_STATUS : REG_RING_POINTERS, 32'd0, start, value, error, aborted,
+                       accept_ns);
+      wait_fabric_reset_over();
+      u_handler.access(1'b0, (offset % 2) ? REG_ID : REG_STATUS, 32'd0, fabric_reset_until[$], value, error, aborted,
+                       accept_ns);
+      if (error || aborted) begin
+        frb_ref_model::fail("access in the first cycle after a fabric reset did not complete with OKAY");
+      end
+    end
+    expect_no_replay(6'd62, 10);
+    resolve_report(reports[0]);
+    release_slot(report_slot(reports[0]));
+    wait_released(6'd60, 0, 4000);
+
+    // a release cut off by a fabric reset is carried out once or not at all
+    for (int offset = 0; offset < 10; offset += 2) begin
+      page = fresh_page();
+      unmap_page(page, 1'b1);
+      send(fault_request(6'd61, page), id);
+      collect(1, 3000, reports);
+      resolve_report(reports[0]);
+      start = fabric_cycle + 4;
+      plan_fabric_reset(start + offset, FABRIC_RESET_MIN);
+      u_handler.access(1'b1, REG_RELEASE_SLOT, {27'd0, report_slot(reports[0])}, start, value, error, aborted, accept_ns);
+      wait_fabric_reset_over();
+      core_wait(100);
+      if (frb_ref_model::parked[61]) begin
+        release_slot(report_slot(reports[0]));
+      end
+      wait_released(6'd61, 0, 3000);
+    end
+    expect_no_replay(6'd62, 10);
+
+    // fabric resets in mid-traffic with the handler at work
+    resolve_report(held_reports[0]);
+    release_slot(report_slot(held_reports[0]));
+    background_fault_percent = 5;
+    service_on();
+    for (int round = 0; round < 3; round++) begin
+      core_wait(200 + $urandom_range(200));
+      plan_fabric_reset(fabric_cycle + 2, FABRIC_RESET_MIN + $urandom_range(0, 4));
+    end
+    core_wait(300);
+    finish_test();
+  endtask
+
+  // BOTH RESETS
+  task automatic test_both_resets();
+    int id;
+    int fabric_start;
+    int core_start;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    real accept_ns;
+    make_pools(32, 12);
+    background_percent = 80;
+    background_fault_percent = 5;
+    u_coalescer.background = 1'b1;
+    service_on();
+    for (int offset = 0; offset < 10; offset++) begin
+      core_wait(150 + $urandom_range(150));
+      service_off();
+
+      // a core access in flight when both resets start together
+      fabric_start = fabric_cycle + 3;
+      plan_fabric_reset(fabric_start + offset, FABRIC_RESET_MIN);
+      core_start = core_cycle + int'($ceil((3.0 + offset) * FABRIC_PERIOD_NS / core_period_ns)) + 1;
+      plan_core_reset(core_start, CORE_RESET_MIN);
+      void'(u_coalescer.push(request_of(6'd33, CLASS_LOAD, '1, lanes_one_line(mapped_pool[offset])),
+                             core_start + CORE_RESET_MIN));
+      u_handler.access(1'b0, (offset % 2) ? REG_RING_POINTERS : REG_ECC_COUNTS, 32'd0, fabric_start, value, error,
+                       aborted, accept_ns);
+      wait_fabric_reset_over();
+      u_handler.access(1'b0, REG_ID, 32'd0, fabric_reset_until[$], value, error, aborted, accept_ns);
+      if (error || aborted) begin
+        frb_ref_model::fail("read of ID in the first cycle after the resets did not complete with OKAY");
+      end
+      wait_core_reset_done();
+      core_wait(40);
+      u_handler.recover_error();
+      service_on();
+    end
+    core_wait(400);
+    finish_test();
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    int id;
+    int length;
+    logic [5:0] wave;
+    make_pools(48, 24);
+    background_percent = $urandom_range(60, 100);
+    background_fault_percent = $urandom_range(1, 4);
+    u_coalescer.background = 1'b1;
+    u_handler.policy = u_handler.POLICY_MIXED;
+    u_handler.delay_max = $urandom_range(0, 12);
+    service_on();
+    for (int round = 0; round < 16; round++) begin
+      core_wait($urandom_range(50, 250));
+      wave = 6'($urandom_range(0, 63));
+      length = $urandom_range(1, 12);
+      for (int index = 0; index < length; index++) begin
+        send_quietly(follower(wave));
+      end
+      if ($urandom_range(9) == 0) begin
+        background_percent = $urandom_range(30, 100);
+      end
+    end
+    finish_test();
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    frb_ref_model::start();
+    frb_ref_model::period_ns = core_period_ns;
+    frb_ref_registers::start();
+    plan_core_reset(1, POWER_UP_CORE_CYCLES);
+    plan_fabric_reset(1, POWER_UP_FABRIC_CYCLES);
+    u_scoreboard.judge_from = CORE_RESET_MIN + 1;
+    u_scheduler.judge_from = CORE_RESET_MIN + 1;
+    u_handler.u_master.judge_from = 3;
+    #1;
+    frb_ref_model::period_ns = core_period_ns;
+    wait_core_reset_done();
+    while (fabric_rst_n !== 1'b1) begin
+      @(posedge fabric_clk);
+    end
+    core_wait(4);
+
+    // the power-up reset leaves CORE_RESET_SEEN set, and the handler clears it before it starts
+    u_handler.recover_error();
+    $display("test %s seed %0d, core clock %0.3f ns, %0d lanes per cycle", test_name, seed, core_period_ns, LANES_PER_CYCLE);
+    case (test_name)
+      "workload": test_workload();
+      "replay": test_replay();
+      "pages": test_pages();
+      "append": test_append();
+      "dedup": test_dedup();
+      "full": test_full();
+      "ecc": test_ecc();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "both_resets": test_both_resets();
+      "random": test_random();
+      default: frb_ref_model::fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+  // FAILURE REPORT
+  initial begin
+    wait (frb_ref_model::errors > 0);
+    $display("BENCH FAIL %s", frb_ref_model::first_failure);
+    $display("open work at %0.1f ns:%s", $realtime, frb_ref_model::open_work());
+    $error("%s", frb_ref_model::first_failure);
+    $finish;
+  end
+
+  // WATCHDOG
+  // The running totals of the scoreboard cover 40,000 cycles, so every run ends well before that.
+  initial begin
+    #1;
+    while (core_cycle < 38000 && $realtime < watchdog_ns) begin
+      #(100.0);
+    end
+    frb_ref_model::fail($sformatf("watchdog: run %s still going in cycle %0d", test_name, core_cycle));
+  end
+
+endmodule

@@ -214,7 +214,7 @@ Slot request
 ------------
 
 Each cycle in which ``west_slot_req`` is high, the coalescer must leave the west slot L = 2 cycles later empty.
-The block raises it while it has replay or report reads waiting, in every cycle of a core reset, and whenever its free log entries are no more than the requests that can still reach the capture decision before a requested empty slot does.
+The block raises it while it has replay work waiting (entries to read or grouped transfers to issue) or report reads waiting, in every cycle of a core reset, and whenever its free log entries are no more than the requests that can still reach the capture decision before a requested empty slot does.
 A request is never dropped for want of an entry.
 With the log full and no release, ``west_slot_req`` stays high.
 
@@ -300,6 +300,22 @@ A register marked core is held in the core domain, and every access to it waits 
 * ``irq_fault`` is high while the ring is not empty and IRQ_ENABLE is 1.
 * Reads of write-only registers return 0. Read-only registers ignore writes.
 
+Details of the outputs and reports
+----------------------------------
+
+* ``south_park_wave`` and ``south_release_wave`` are 0 when their valid is 0.
+* A wave's release pulse comes after the cycle in which its last transfer leaves east.
+* A captured request with an empty lane mask, or whose lanes are all uncorrectable, gives no transfer, and its entry simply ends.
+* A request carries one fault kind for all its faulted lanes.
+* A faulted lane whose stored word is uncorrectable at the report read is not looked up. It counts as reported, and the replay leaves it out with an uncorrectable report.
+* ECC_COUNTS counts each lane once, at its replay read. Report reads are not counted.
+* A re-report has 0 in its entry and lane fields.
+* The lane field of a fault report is the lowest lane of the page in the quarter whose hand-over allocated the slot.
+* New fault reports and re-reports are written only while more than four ring places are free, which keeps room for the uncorrectable reports of the four hold buffers.
+* Unused register bits read 0. INJECT reads back its lane, bit and double fields as written, and a write with bit 20 clear disarms it. A core reset clears INJECT, the ring pointers and ECC_COUNTS, and RING_DATA_HI reads 0 after a RING_DATA_LO read of an empty ring.
+* A core register access started in the first fabric cycle after a core reset may end in OKAY or ERROR, because the fabric's copy of the reset lags. A write of 1 to CORE_RESET_SEEN while that copy is still asserted has no effect.
+* ``scan_out`` is not defined in functional mode.
+
 Accesses that meet at one resource
 ----------------------------------
 
@@ -321,7 +337,7 @@ Both clocks run during either reset.
 Core reset alone:
 
 * Every log entry, list, park bit, slot, report and counter is cleared. The ring is empty.
-* ``west_slot_req`` is high, and ``east_valid``, ``south_park_valid`` and ``south_release_valid`` are 0. Requests presented during the reset are not accepted.
+* ``west_slot_req`` is high from the second cycle of the reset. ``east_valid``, ``south_park_valid`` and ``south_release_valid`` are 0, and ``east_replay``, ``east_header`` and ``east_lane`` are 0, from the third cycle of the reset on, because the outputs' registers take the reset through the top's reset register. A request accepted before the reset may still leave in the first two cycles of the reset. Requests presented during the reset are not accepted.
 * A request presented in the first cycle with ``core_rst_n`` high is accepted and leaves in cycle t+6.
 * The fabric side sets FLAGS.CORE_RESET_SEEN. While it is set, every RELEASE_SLOT and RELEASE_WAVE write ends in an ERROR response and has no effect. A write of 1 clears it once the core domain is out of reset.
 * An access to a core register that is waiting when the core reset reaches the fabric domain, or that starts during it, ends in an ERROR response. The command may have been carried out just before the reset, whose effect the reset then clears. No command is carried out twice, and none is carried out after the reset that was issued before it.

@@ -111,3 +111,33 @@ The last column names the bench run, model or flow run that shows the fix, and t
      - A 32-page gather with one slot held elsewhere restarts at its first page after each release, reports mapped pages again and may never report its last.
      - The engine keeps the partly reported entry and its unreported lanes, and resumes from them before it takes another entry.
      - pipeline model; bench run ``full``
+
+Findings after the RTL was written
+----------------------------------
+
+These rows came from building and testing the design, and they are open unless the last column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S6
+     - serious
+     - A handler that mixes releases by wave and by slot: a release of wave 1 re-reports slot 3 for wave 2, the handler then releases slot 3 by slot, the slot is reused for another page, and the handler later reads the stale re-report and releases slot 3 again, freeing waves of an unmapped page.
+     - Open. Planned fix: a release by slot carries the page and kind of its report, and the block ignores a release whose slot now holds another page. Until then the integration notes ask the handler not to mix the two kinds of release on one slot.
+     - not built; no test yet
+   * - S7
+     - serious
+     - The top's lane wires run up to about 370 um from a column over a quarter to its inner-edge pins. At global route about 42% of the top is over capacity on M6 and M7, and repair places about 11,000 repeaters in the channels and columns.
+     - Open. The run record of the top route study gives the cause and the options.
+     - top global route
+   * - S8
+     - minor
+     - One-line entries replay at about 0.44 lines per empty slot at best, because a hold buffer is busy for about nine cycles from its read to the issue of its line, against the four cycles that the plan assumed.
+     - Open. The rate is stated in the plan. More hold buffers or a shorter read-to-issue path would raise it.
+     - ``FIGURE replay_lines_per_slot`` in bench run ``replay``

@@ -228,22 +228,6 @@ module frb_tb;
     return page;
   endfunction
 
-  // Lanes on one cache line of the page, four bytes apart. These builders stay out of line, as in frb_tb_traffic.
-  function automatic logic [LANE_VECTOR_BITS-1:0] lanes_one_line(logic [PAGE_BITS-1:0] page);
-    /*verilator no_inline_task*/
-    logic [11:0] offset;
-    offset = {5'($urandom), 7'd0};
-    return lanes_stride(page, offset, 4);
-  endfunction
-
-  function automatic west_t request_of(logic [5:0] wave, logic [1:0] access, logic [31:0] mask,
-                                       logic [LANE_VECTOR_BITS-1:0] lanes);
-    /*verilator no_inline_task*/
-    west_t request;
-    request.header = make_header(wave, access, mask);
-    request.lanes = lanes;
-    return request;
-  endfunction
 
   function automatic west_t fault_request(logic [5:0] wave, logic [PAGE_BITS-1:0] page);
     return request_of(wave, CLASS_LOAD, '1, lanes_one_line(page));

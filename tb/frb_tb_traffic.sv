@@ -211,4 +211,21 @@ package frb_tb_traffic;
     return junk_pool[$urandom_range(7)];
   endfunction
 
+  // Lanes on one cache line of the page, four bytes apart
+  function automatic logic [LANE_VECTOR_BITS-1:0] lanes_one_line(logic [PAGE_BITS-1:0] page);
+    /*verilator no_inline_task*/
+    logic [11:0] offset;
+    offset = {5'($urandom), 7'd0};
+    return lanes_stride(page, offset, 4);
+  endfunction
+
+  function automatic west_t request_of(logic [5:0] wave, logic [1:0] access, logic [31:0] mask,
+                                       logic [LANE_VECTOR_BITS-1:0] lanes);
+    /*verilator no_inline_task*/
+    west_t request;
+    request.header = make_header(wave, access, mask);
+    request.lanes = lanes;
+    return request;
+  endfunction
+
 endpackage

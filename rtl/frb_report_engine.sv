@@ -239,8 +239,11 @@ module frb_report_engine
           state_q <= ENGINE_ECC_TAKE;
         end
         ENGINE_ECC_TAKE: begin
-          double_q <= ecc_valid ? ecc_double : '0;
-          state_q <= ENGINE_APPLY;
+          // At 16 lanes per cycle the second half of the quarter is read a cycle later, so wait for the result.
+          if (ecc_valid) begin
+            double_q <= ecc_double;
+            state_q <= ENGINE_APPLY;
+          end
         end
         ENGINE_APPLY: begin
           // Lanes with an uncorrectable word count as reported.

@@ -12,3 +12,7 @@ place_first,2026-12-23,uncommitted,frb_top,placed,44.0,0.0,40.7,37652,,6523.6,46
 place_fenced,2026-12-23,uncommitted,frb_quarter,placed,29.0,0.0,29.4,0,,6417.1,34095,current RTL; BUFx6f on every output port; core 250.992 x 125.280 um; 56.7%
 place_fenced,2026-12-23,uncommitted,frb_replay,placed,34.1,0.0,44.4,0,,5858.1,37846,current RTL; BUFx6f on every output port; 63.3%
 place_fenced,2026-12-23,uncommitted,frb_top,placed,72.1,0.0,40.7,,,7602.6,56886,current RTL; fenced columns; drivers kept; 42% of the die over capacity at global route (16407 gcell edges short)
+ci_placed,2026-12-23,bf371cb,frb_quarter,placed,29.0,0.0,29.4,,,6417.1,34095,CI clone; ideal clocks; 56.9% utilisation
+ci_placed,2026-12-23,bf371cb,frb_replay,placed,49.1,0.0,33.4,,,5881.9,37692,CI clone; ideal clocks; 63.6% utilisation
+ci_placed,2026-12-23,bf371cb,frb_top,placed,65.6,0.0,40.7,,,7508.4,54804,CI clone; ideal clocks; partitions as abstracts
+ci_placed,2026-12-23,bf371cb,flat,placed,52.8,0.0,33.4,,,,,func SS setup and hold; placement estimate; fails on unstitched scan inputs

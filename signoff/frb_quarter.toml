@@ -11,6 +11,15 @@ gds = "build/frb_quarter/pnr/final.gds"
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
+# The replay partition's SRAMs, which the top's bench needs around this partition
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/frb_quarter.sdc"]

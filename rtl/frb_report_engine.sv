@@ -162,9 +162,12 @@ module frb_report_engine
     end
   end
 
+  // Each quarter is written through a constant slice. A write at a variable offset becomes a
+  // part-select with a negative base in the synthesis netlist, and Verilator reads that from bit 0.
   always_comb begin
-    page_lanes_full = '0;
-    page_lanes_full[QUARTER_LANES*quarter_q +: QUARTER_LANES] = page_lanes_q;
+    for (int q = 0; q < QUARTERS; q++) begin
+      page_lanes_full[QUARTER_LANES*q +: QUARTER_LANES] = quarter_q == 2'(q) ? page_lanes_q : '0;
+    end
   end
 
   // LOOK-UP OUTPUTS

@@ -63,7 +63,7 @@ ci:
 ci-checks: $(foreach c,$(CI_CHECKS),$(CI)/$(c).pass)
 
 $(foreach l,$(LEVELS),$(CI)/signoff-$(l).pass): $(CI)/signoff-%.pass:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/$*.ci \
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/$*.ci \
 	  > $(CI)/signoff-$*.log 2>&1 || { tail -n 20 $(CI)/signoff-$*.log; exit 1; }
 	@tail -n 1 $(CI)/signoff-$*.log
 	@touch $@

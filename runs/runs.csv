@@ -16,3 +16,10 @@ ci_placed,2026-12-23,bf371cb,frb_quarter,placed,29.0,0.0,29.4,,,6417.1,34095,CI 
 ci_placed,2026-12-23,bf371cb,frb_replay,placed,49.1,0.0,33.4,,,5881.9,37692,CI clone; ideal clocks; 63.6% utilisation
 ci_placed,2026-12-23,bf371cb,frb_top,placed,65.6,0.0,40.7,,,7508.4,54804,CI clone; ideal clocks; partitions as abstracts
 ci_placed,2026-12-23,bf371cb,flat,placed,52.8,0.0,33.4,,,,,func SS setup and hold; placement estimate; fails on unstitched scan inputs
+route_study,2026-12-23,uncommitted,frb_top,global_route,,,,16407,,7602.6,56886,first fenced top; 20288 repair buffers on lane wires; 42% of the die over capacity
+route_study,2026-12-23,uncommitted,frb_top,global_route,,,,1208,,,,trial: first top with the lane repeaters removed; 1524 lane wires over 320 ps
+route_study,2026-12-23,uncommitted,frb_top,global_route,63.8,0.0,40.7,649,,5978.4,34252,stretch fences; BUFx12f drivers before placement; repair off lane wires; 1736 lane wires over 320 ps
+route_study,2026-12-23,uncommitted,frb_quarter,global_route,31.1,0.0,29.4,0,,6610.8,34018,BUFx16f on output ports
+route_study,2026-12-23,uncommitted,frb_top,global_route,57.9,0.0,40.7,2099,,6434.9,36390,one lane repeater over 230 um (1662); 546 lane wires over 320 ps
+route_study,2026-12-23,uncommitted,frb_top,global_route,59.2,0.0,40.7,2891,,6811.3,37846,one lane repeater over 170 um (3106); 109 lane wires over 320 ps
+route_study,2026-12-23,uncommitted,frb_top,global_route,-98.6,-1345.2,40.7,0,,6725.1,35546,flow now: reset gates fenced; 3853 lane repeaters; 2 lane wires over 320 ps; regrouping link misses setup

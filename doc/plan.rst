@@ -106,6 +106,8 @@ Release and replay
 * A wave that a release leaves with an empty mask joins the release queue, lowest wave first. The sequencer reads its entries in program order up to its barrier, which is the first entry still marked, or any entry once the wave holds a slot again.
 * The sequencer chases the links ahead of the slots and reads entries into four hold buffers. A capture that appends behind the entry being read hands its entry number straight to the sequencer. An entry is free again once it has been read.
 * Regrouping takes the lowest remaining lane as the leader. The quarter that holds it clears its own lanes of that line and sends the line number through the top, and the other quarters clear theirs a cycle later. All lanes of a line leave in one transfer, and lines leave in order of their lowest lane. Grouping runs ahead of the slots.
+* When the leading quarter has no lanes of the entry left, the link hands the lead to the lowest quarter that still holds some. The hand-over waits three cycles, from the old leader's last line in cycle k to the new leader's first line in k+4.
+* A hold buffer is busy for about nine cycles from its read to the issue of its last line, so four buffers give at most 4/9, about 0.44 one-line entries per empty slot. A 32-line gather takes about 48 cycles. The bench's replay run measures the rate over the slots offered while grouped work waits.
 * Only lanes in the entry's lane mask are corrected and counted. A lane that cannot be corrected is left out of its transfer and reported in the ring, which raises the interrupt.
 * A wave is unparked, and ``south_release_*`` pulses, in the park update that sees its list empty, its last line issued and no append of that wave in flight. A capture of the wave in that cycle cancels it.
 

@@ -155,7 +155,7 @@ Replay partition ports
      - in
      -
      - from the regrouping link: one more transfer is grouped and ready in every quarter (mask not 0), or the oldest entry has ended with no further transfer (mask 0, ``xfer_last`` 1)
-   * - ``reg_valid``, ``reg_op[2:0]``, ``reg_data[31:0]``, ``reg_mask[31:0]``
+   * - ``reg_valid``, ``reg_op[2:0]``, ``reg_data[7:0]``, ``reg_mask[31:0]``
      - in
      -
      - one register command from the core-side register block

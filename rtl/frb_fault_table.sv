@@ -48,7 +48,7 @@ module frb_fault_table
   // register commands
   input  logic         reg_valid,
   input  logic [2:0]   reg_op,
-  input  logic [31:0]  reg_data,
+  input  logic [7:0]   reg_data,
   input  logic [31:0]  reg_mask,
   output logic         reg_done,
   output logic [63:0]  reg_rdata,
@@ -56,11 +56,6 @@ module frb_fault_table
 );
 
   // REGISTER COMMAND
-  // No command uses data bits above 7.
-  logic unused_data_bits;
-
-  assign unused_data_bits = ^reg_data[31:8];
-
   logic        command_valid_q;
   logic [2:0]  command_op_q;
   logic [7:0]  command_data_q;
@@ -84,7 +79,7 @@ module frb_fault_table
 
   always_ff @(posedge command_clock) begin
     command_op_q <= reg_op;
-    command_data_q <= reg_data[7:0];
+    command_data_q <= reg_data;
     command_mask_q <= reg_mask;
   end
 

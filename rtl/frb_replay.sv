@@ -61,7 +61,7 @@ module frb_replay
   // core-side register block
   input  logic                      reg_valid,
   input  logic [2:0]                reg_op,
-  input  logic [31:0]               reg_data,
+  input  logic [7:0]                reg_data,
   input  logic [31:0]               reg_mask,
   output logic                      reg_done,
   output logic [63:0]               reg_rdata,

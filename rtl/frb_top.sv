@@ -429,7 +429,7 @@ module frb_top
     .xfer_last     (xfer_last),
     .reg_valid     (reg_valid),
     .reg_op        (reg_op),
-    .reg_data      (reg_data),
+    .reg_data      (reg_data[7:0]),
     .reg_mask      (reg_mask),
     .reg_done      (reg_done),
     .reg_rdata     (reg_rdata),

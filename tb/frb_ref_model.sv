@@ -97,6 +97,8 @@ package frb_ref_model;
     int status;                   // 0 in flight, 1 OKAY, 2 ERROR
     bit relied;
     bit blind;
+    slot_state_t prior_state [SLOTS];
+    bit prior_released [SLOTS];
   } release_t;
 
   release_t releases [$];
@@ -155,6 +157,11 @@ package frb_ref_model;
       end
     end
     return mask;
+  endfunction
+
+  // A faulted lane whose stored word is uncorrectable is never looked up, so it needs no report or release.
+  function automatic logic [31:0] reportable(int id);
+    return requests[id].faulted & ~requests[id].double_lanes;
   endfunction
 
   function automatic logic [HEADER_BITS-1:0] replay_header(int id, logic [31:0] mask);
@@ -387,7 +394,7 @@ package frb_ref_model;
                                             input bit blind_ok = 1'b1);
     logic [31:0] remaining;
     logic [PAGE_BITS-1:0] page;
-    remaining = requests[id].faulted;
+    remaining = reportable(id);
     open_page = '0;
     while (remaining != 0) begin
       page = lane_page(id, lowest_lane(remaining));
@@ -404,7 +411,7 @@ package frb_ref_model;
     logic [31:0] remaining;
     logic [PAGE_BITS-1:0] page;
     logic [PAGE_BITS-1:0] open_page;
-    remaining = requests[id].faulted;
+    remaining = reportable(id);
     while (remaining != 0) begin
       page = lane_page(id, lowest_lane(remaining));
       remaining &= ~page_lanes(id, page, remaining);
@@ -639,6 +646,8 @@ package frb_ref_model;
     record.relied = 1'b0;
     parity = record.epoch % 2;
     for (int index = 0; index < SLOTS; index++) begin
+      record.prior_state[index] = slot_state[parity][index];
+      record.prior_released[index] = slot_released[parity][index];
       record.page[index] = slot_page[parity][index];
       record.kind[index] = slot_kind[parity][index];
       if (record.mask[index] && slot_state[parity][index] != SLOT_FREE) begin
@@ -679,6 +688,32 @@ package frb_ref_model;
       fail($sformatf("a replay left on the strength of a release that then ended in ERROR (accepted at %0t)",
                      releases[index].accept_ns));
     end
+
+    // A release refused while CORE_RESET_SEEN is set has no effect, so the slots it named are held again.
+    if (error && releases[index].epoch == epoch) begin
+      undo_release(index);
+    end
+  endfunction
+
+  function automatic void undo_release(int index);
+    int parity;
+    parity = releases[index].epoch % 2;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!releases[index].mask[slot]) begin
+        continue;
+      end
+      if (releases[index].by_slot) begin
+        slot_state[parity][slot] = releases[index].prior_state[slot];
+        slot_released[parity][slot] = releases[index].prior_released[slot];
+      end else begin
+        if (slot_state[parity][slot] == SLOT_MAYBE_FREE && releases[index].prior_state[slot] == SLOT_HELD) begin
+          slot_state[parity][slot] = SLOT_HELD;
+        end
+        if (rereport_credit[parity][slot] > 0) begin
+          rereport_credit[parity][slot]--;
+        end
+      end
+    end
   endfunction
 
   // REPORTS READ FROM THE RING
@@ -693,7 +728,7 @@ package frb_ref_model;
       if (requests[id].wave != wave || requests[id].kind != kind) begin
         continue;
       end
-      lanes_on_page = page_lanes(id, page, requests[id].faulted);
+      lanes_on_page = page_lanes(id, page, reportable(id));
       if (lanes_on_page == 0 || !lanes_on_page[lane]) begin
         continue;
       end
@@ -866,7 +901,7 @@ package frb_ref_model;
       return 0;
     end
     bind_entry(parity, id, entry);
-    requests[id].reported_lanes |= page_lanes(id, page, requests[id].faulted);
+    requests[id].reported_lanes |= page_lanes(id, page, reportable(id));
     slot_released[parity][slot] = 1'b0;
     slot_state[parity][slot] = SLOT_HELD;
     slot_page[parity][slot] = page;

@@ -56,6 +56,7 @@ module frb_tb_handler
   bit reset_seen = '0;                 // a fabric reset went by since the handler last set CONTROL
   logic [7:0] handled_position = '0;   // ring place of the report being handled
   logic [63:0] handled_report = '0;
+  real handled_accept_ns = 0.0;
   bit handled_valid = '0;
   bit handled_released = '0;
   logic [63:0] last_reports [$];  // every report read, for the directed tests
@@ -211,7 +212,11 @@ module frb_tb_handler
     for (int attempt = 0; attempt < 40; attempt++) begin
       read_reg(REG_FLAGS, flags, ok);
       if (ok && flags[0]) begin
-        handled_valid = 1'b0;
+        // A report read after the core reset began stays in the ring and is read again, and its release is
+        // repeated rather than checked as a second report.
+        if (frb_ref_model::reset_start_ns.size() == 0 || handled_accept_ns < frb_ref_model::reset_start_ns[$]) begin
+          handled_valid = 1'b0;
+        end
         for (int clear = 0; clear < 40; clear++) begin
           write_reg(REG_FLAGS, 32'd1, ok);
           read_reg(REG_FLAGS, flags, ok);
@@ -307,6 +312,7 @@ module frb_tb_handler
         handled_valid = 1'b1;
         handled_position = read_pointer;
         handled_report = report;
+        handled_accept_ns = accept_ns;
         handled_released = 1'b0;
         handle_report(report, ok);
         if (!ok) begin

@@ -149,6 +149,6 @@ These rows came from building and testing the design, and they are open unless t
    * - S10
      - serious
      - Bench run ``core_reset`` fails on the quarter's final netlist from every start, with a ring report that matches no logged request, while it passes on the synthesized netlist and sign-off proves the final netlist equal to the RTL.
-     - Open. The cause is not found yet.
-     - sign-off ``gatesim`` on the quarter
+     - Fixed in the testbench. The design was right: a release refused while CORE_RESET_SEEN is set leaves the ring's read pointer where it was, so the handler read the same entry again after its recovery, and the handler model dropped its record of that report while the reference model kept the refused release. The handler now keeps a report read after the reset began, and the reference model undoes a refused release. The final netlist differs only in that it draws the random stimulus one word apart, which is why the synthesized netlist passed. The RTL bench showed the same miss with seed 22, and core_reset passes with seeds 1 to 60 after the fix.
+     - sign-off ``gatesim`` on the quarter (22 of 22 after the fix)
 

@@ -76,6 +76,7 @@ proc match_taps {estimate} {
   }
 
   set settled {}
+  set last_miss {}
   set fresh {}
   set least_step 20.0
   for {set round 0} {$round < $trunk_rounds} {incr round} {
@@ -101,6 +102,7 @@ proc match_taps {estimate} {
       set rung [expr {[dict exists $rungs $name] ? [dict get $rungs $name] : -1}]
       set top [expr {$rung < 0 || $rung == [llength $trunk_delay_cells] - 1}]
       if {$miss > ($top ? max($trunk_tolerance, $least_step / 2.0) : $trunk_tolerance)} {
+        dict set last_miss $name $miss
         if {$top} {
           set tap [dict get $tap_buffers $name]
           set inst [place_trunk_buffer trunk_delay_$name [lindex $trunk_delay_cells 0] [get_pins $tap/A] [dict get $tap_places $name]]
@@ -113,12 +115,16 @@ proc match_taps {estimate} {
         }
         incr changes
       } elseif {$miss < -$trunk_tolerance && $rung > 0} {
-        replace_cell [lindex [dict get $added $name] end] [lindex $trunk_delay_cells [incr rung -1]]
-        dict set rungs $name $rung
+        # An overshoot is taken back only where the tap lay nearer the aim before the last step.
+        if {![dict exists $last_miss $name] || [dict get $last_miss $name] < -$miss} {
+          replace_cell [lindex [dict get $added $name] end] [lindex $trunk_delay_cells [incr rung -1]]
+          dict set rungs $name $rung
+          incr changes
+        }
         dict set settled $name 1
-        incr changes
-      } elseif {$miss < -$trunk_tolerance && [dict exists $added $name] && -$miss > $least_step / 2.0} {
-        # The last cell is the least one and overshoots by more than half its delay, so it comes out again.
+      } elseif {$miss < -$trunk_tolerance && [dict exists $added $name] && \
+          ([dict exists $last_miss $name] ? [dict get $last_miss $name] < -$miss : -$miss > $least_step / 2.0)} {
+        # The last cell is the least one and overshoots by more than the miss before it, so it comes out again.
         set chain [dict get $added $name]
         remove_buffers [list [lindex $chain end]]
         set chain [lrange $chain 0 end-1]
@@ -153,13 +159,192 @@ proc match_taps {estimate} {
   return [list $tap_buffers $added]
 }
 
-# RETURN TO A STANDING TRUNK
-# With trunk_rematch set, as after a global route, the standing trunk's taps are matched again on
-# the routes and nothing else changes.
-if {[info exists trunk_rematch] && $trunk_rematch} {
-  set_propagated_clock [get_clocks $trunk_clock]
-  match_taps -global_routing
-  return
+proc tree_registers {net} {
+  # Register clock pins below a net, through buffers, inverters, delay cells and clock gates.
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      } elseif {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {clock pins corner} {
+  # Mean clock arrival over at most 200 of the pins, spread evenly, in ps.
+  set step [expr {max(1, [llength $pins] / 200)}]
+  set total 0.0
+  set count 0
+  for {set i 0} {$i < [llength $pins]} {incr i $step} {
+    set total [expr {$total + [clock_arrival $clock [get_pins [lindex $pins $i]] $corner]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc match_trees {estimate} {
+  # The top's own registers are clocked as late as the partitions' flops, so that paths between
+  # them see the same clock on both sides. The aim is the mean over the partitions of their pin's
+  # arrival plus the mean register latency inside them, both at SS, moved by the tap's offset in
+  # tree_offsets. Each tap of the top's own
+  # registers gets delay cells between its buffer and its tree, on the same ladder as the trunk,
+  # until the mean arrival at its registers lies within tree_tolerance of the aim.
+  global partitions build trunk_clock trunk_delay_cells tree_driver tree_tolerance tree_rounds tree_offsets
+  set block [ord::get_db_block]
+  set partition_means {}
+  foreach partition $partitions {
+    set summary [open $build/$partition/pnr/reports/11_final_summary.txt]
+    if {![regexp "${trunk_clock}_mean_ss_ps (\[-0-9.\]+)" [read $summary] -> mean]} {
+      error "no mean clock latency of $trunk_clock at SS in $partition's final summary"
+    }
+    close $summary
+    dict set partition_means $partition $mean
+  }
+
+  set partition_pins {}
+  set tap_buffers {}
+  set chains {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set pin [get_pins -quiet [$inst getName]/$trunk_clock]
+      if {[llength $pin] > 0} {
+        lappend partition_pins [list $pin [dict get $partition_means [$master getName]]]
+      }
+    } elseif {[regexp {^trunk_tap_(.*)_[0-9]+$} [$inst getName] -> name]} {
+      set net [[$inst findITerm Y] getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+      if {[llength $loads] == 1 && [[[lindex $loads 0] getMaster] isBlock]} {
+        continue
+      }
+      dict set tap_buffers $name [$inst getName]
+      set chain {}
+      while {[llength $loads] == 1 && [string match trunk_tree_* [[lindex $loads 0] getName]]} {
+        set cell [lindex $loads 0]
+        lappend chain [$cell getName]
+        set net [[$cell findITerm Y] getNet]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+      }
+      dict set chains $name $chain
+      unset_dont_touch [get_cells [concat [list [$inst getName]] $chain]]
+      foreach cell $chain {
+        unset_dont_touch [get_nets [output_net $cell]]
+      }
+    }
+  }
+  if {[llength $partition_pins] == 0} {
+    error "no partition clock pin named $trunk_clock"
+  }
+
+  set registers {}
+  dict for {name inst} $tap_buffers {
+    dict set registers $name [tree_registers [[[$block findInst $inst] findITerm Y] getNet]]
+  }
+
+  set settled {}
+  set last_miss {}
+  for {set round 0} {$round < $tree_rounds} {incr round} {
+    estimate_parasitics $estimate
+    set aim 0.0
+    foreach pair $partition_pins {
+      lassign $pair pin mean
+      set aim [expr {$aim + [clock_arrival $trunk_clock $pin ss] + $mean}]
+    }
+    set aim [expr {$aim / [llength $partition_pins]}]
+    set changes 0
+    set report {}
+    dict for {name inst} $tap_buffers {
+      set chain [dict get $chains $name]
+      set offset 0.0
+      foreach {pattern value} $tree_offsets {
+        if {[string match $pattern $name]} {
+          set offset $value
+        }
+      }
+      set miss [expr {$aim + $offset - [mean_arrival $trunk_clock [dict get $registers $name] ss]}]
+      lappend report [format "%s %+.1f" $name $miss]
+      if {[dict exists $settled $name]} {
+        continue
+      }
+      # The chain runs from the tap to a fixed driver in front of the tree. New delay cells join it at the
+      # tap's end, where each drives only the small input of the next, so every rung adds a like step.
+      set head [expr {[llength $chain] > 0 ? [lindex $chain 0] : ""}]
+      set rung [expr {$head eq "" ? -1 : [lsearch $trunk_delay_cells [[[$block findInst $head] getMaster] getName]]}]
+      if {$miss > $tree_tolerance} {
+        dict set last_miss $name $miss
+        if {$rung < 0 || $rung == [llength $trunk_delay_cells] - 1} {
+          set net [get_nets -of_objects [get_pins $inst/Y]]
+          set loads [get_pins -of_objects $net -filter "direction == input"]
+          set cell_type [expr {$head eq "" ? $tree_driver : [lindex $trunk_delay_cells 0]}]
+          # The tree below may be kept from repair, which also bars a buffer in front of it.
+          set kept [lmap pin $loads {
+            set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            expr {[$load isDoNotTouch] ? $load : [continue]}
+          }]
+          foreach load $kept {
+            $load setDoNotTouch 0
+          }
+          lassign [[$block findInst $inst] getLocation] x y
+          set cell [get_full_name [insert_buffer -buffer_cell $cell_type -load_pins $loads \
+            -location [list [micron $x] [micron $y]] -buffer_name trunk_tree_${name}_ -net_name trunk_tree_${name}_net_]]
+          foreach load $kept {
+            $load setDoNotTouch 1
+          }
+          set group [[$block findInst $inst] getGroup]
+          if {$group ne "NULL"} {
+            $group addInst [$block findInst $cell]
+          }
+          dict set chains $name [linsert $chain 0 $cell]
+        } else {
+          replace_cell $head [lindex $trunk_delay_cells [expr {$rung + 1}]]
+        }
+        incr changes
+      } elseif {$miss < -$tree_tolerance && $rung >= 0} {
+        # An overshoot is taken back only where the tap lay nearer the aim before the last step.
+        if {![dict exists $last_miss $name] || [dict get $last_miss $name] < -$miss} {
+          if {$rung > 0} {
+            replace_cell $head [lindex $trunk_delay_cells [expr {$rung - 1}]]
+          } else {
+            remove_buffers [list $head]
+            dict set chains $name [lrange $chain 1 end]
+          }
+          incr changes
+        }
+        dict set settled $name 1
+      }
+    }
+    puts [format "TREES round %d: aim %.1f ps at SS, misses %s, %d changes" $round $aim [join $report ", "] $changes]
+    if {$changes == 0} {
+      break
+    }
+  }
+
+  detailed_placement
+  set cells [concat {*}[dict values $chains]]
+  foreach cell $cells {
+    [$block findInst $cell] setPlacementStatus FIRM
+    set_dont_touch [get_nets [output_net $cell]]
+  }
+  if {[llength $cells] > 0} {
+    set_dont_touch [get_cells $cells]
+  }
+  return $chains
 }
 
 # CLOCK AND SINKS
@@ -250,33 +435,28 @@ while 1 {
 }
 
 # TREE
-# Each node is a buffer with its parent and place. The root stands at the port and feeds a buffer
-# at the replay partition's west edge, which drives the block centre on M6. The centre buffers
-# stand in the middle channels straight north and south of it and drive the M7 trunks over
-# quarters 1 and 2 to the pair channels. There a split buffer feeds the two quarters and the band,
-# and an arm on each side runs along the channel to the columns, with a relay halfway. The relay
-# halves the slew on a run whose routes detour round the lane wires at the inner edges. Each centre
+# Each node is a buffer with its parent and place. The root stands at the port and drives the block
+# centre on M6. The centre buffers stand in the middle channels straight north and south of it and
+# drive the M7 trunks over quarters 1 and 2 to the pair channels. There a split buffer feeds the two
+# quarters and the band, and an arm on each side runs along the channel to the columns. Each centre
 # buffer also feeds one flank of the replay strip, whose taps the matching below delays to the others.
+# Buffer delay is most of the trunk's time at SS, so no stage stands where x24 cells meet their slew
+# limit without it.
 lassign $port_xy port_x port_y
 set west_x [lindex [centre_of [lindex [[$block findRegion west_column_$link_beside] getBoundaries] 0]] 0]
 set east_x [lindex [centre_of [lindex [[$block findRegion east_column_$link_beside] getBoundaries] 0]] 0]
 set nodes [dict create \
   root         [list {} [list [expr {max($port_x, [micron [$core xMin]] + 1.0)}] $port_y]] \
-  west         [list root [list [expr {$replay_left - $macro_halo - 1.0}] $port_y]] \
-  centre_north [list west [list $centre_x $middle_north]] \
-  centre_south [list west [list $centre_x $middle_south]] \
+  centre_north [list root [list $centre_x $middle_north]] \
+  centre_south [list root [list $centre_x $middle_south]] \
   pair_north   [list centre_north [list $centre_x $pair_north]] \
   pair_south   [list centre_south [list $centre_x $pair_south]] \
   split_north  [list pair_north [list $centre_x $pair_north]] \
   split_south  [list pair_south [list $centre_x $pair_south]] \
-  relay_west_north [list pair_north [list [expr {($centre_x + $west_x) / 2.0}] $pair_north]] \
-  relay_east_north [list pair_north [list [expr {($centre_x + $east_x) / 2.0}] $pair_north]] \
-  relay_west_south [list pair_south [list [expr {($centre_x + $west_x) / 2.0}] $pair_south]] \
-  relay_east_south [list pair_south [list [expr {($centre_x + $east_x) / 2.0}] $pair_south]] \
-  arm_west_north [list relay_west_north [list $west_x $pair_north]] \
-  arm_east_north [list relay_east_north [list $east_x $pair_north]] \
-  arm_west_south [list relay_west_south [list $west_x $pair_south]] \
-  arm_east_south [list relay_east_south [list $east_x $pair_south]] \
+  arm_west_north [list pair_north [list $west_x $pair_north]] \
+  arm_east_north [list pair_north [list $east_x $pair_north]] \
+  arm_west_south [list pair_south [list $west_x $pair_south]] \
+  arm_east_south [list pair_south [list $east_x $pair_south]] \
   strip_west   [list centre_north $west_flank] \
   strip_east   [list centre_south $east_flank]]
 
@@ -375,6 +555,7 @@ set estimate -placement
 if {$trunk_match_routes} {
   # The placement estimate prices these long nets far from their routes, so the trunk is matched
   # on a trial global route. The few nets of new delay cells are too short to matter unrouted.
+  keep_trunk_routes
   global_route -allow_congestion
   set estimate -global_routing
 }

@@ -14,6 +14,7 @@ foreach corner {ss ff} {
 }
 read_db $results/7_placed.odb
 read_constraints
+keep_lanes 1
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use [repair_dont_use]
 set_routing_layers -signal $signal_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
@@ -50,6 +51,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
+join_fences
 detailed_placement
 
 # SRAM CLOCK PINS
@@ -71,35 +73,17 @@ if {[llength $partitions] > 0} {
   source flow/clock_trunk.tcl
   lappend tree_options -clk_nets $::trunk_nets
 }
+# The tree builder keeps a fence's buffers inside it only where the fence is exclusive. Elsewhere
+# it put a column's buffers at the column's ends, 60 um from their registers, with 50 to 100 ps of
+# skew. Cells of no group are kept out of a fence by the legaliser in either case.
+foreach region [$block getRegions] {
+  $region setRegionType EXCLUSIVE
+}
 clock_tree_synthesis {*}$tree_options
 set_propagated_clock [all_clocks]
 
-# FENCED CLOCK BUFFERS
-# The legaliser keeps cells that belong to no group out of a fence, so a clock buffer whose
-# sinks all lie in one fence joins that fence's group.
-set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
-  set clock_net [$output getNet]
-  if {[$clock_net getSigType] ne "CLOCK" && ![string match clknet* [$clock_net getName]]} {
-    continue
-  }
-  set groups [lsort -unique [lmap iterm [[$output getNet] getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    [$iterm getInst] getGroup
-  }]]
-  if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
-    [lindex $groups 0] addInst $inst
-    incr joined
-  }
-}
-puts "FENCES $joined clock buffers joined the fence of their sinks"
+# FENCES
+join_fences
 estimate_parasitics -placement
 
 # Port delays count from the registers' mean clock arrival once the tree stands.
@@ -107,13 +91,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-proc clock_arrival {clock pin corner} {
-  # Mean of the early and late rising arrival of a clock at a pin, in ps.
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "no rising arrival of $clock at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
+# TREES OF THE TOP'S OWN REGISTERS
+# The port delays count from the register nearest the mean arrival, so the constraints are read
+# again once the trees are matched.
+if {[llength $partitions] > 0} {
+  match_trees -placement
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # SRAM CLOCK LEVEL
@@ -213,14 +197,37 @@ if {[llength $sram_clocks] > 0} {
   set_dont_touch [get_cells [lmap pair $sram_buffers {lindex $pair 1}]]
 }
 
+# TREE KEPT FROM REPAIR
+# Setup repair sizes every cell, the tree's own buffers too. At the top that undid the matching of
+# the column trees (their skew rose from 30 to 74 ps at SS), so there every cell that drives a clock
+# net is kept. In a partition the same repair mends setup through the tree (-38 ps without it).
+if {$keep_clock_tree} {
+  set tree_cells {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      lappend tree_cells [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $tree_cells]
+  foreach name $tree_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+  puts "TREE [llength $tree_cells] clock cells kept from repair and from the legaliser"
+}
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
 unset_dont_use $hold_cells
+keep_lanes 0
 repair_timing -hold -hold_margin $hold_margin
+keep_lanes 1
 set_dont_use $hold_cells
+join_fences
 detailed_placement
+
 check_placement -verbose
 
 # REPORTS
@@ -243,7 +250,9 @@ foreach clock_object [all_clocks] {
     set times [lmap pin $registers {clock_arrival $name $pin $corner}]
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
-    puts $summary [format "%s_insertion_%s_ps %.1f\n%s_skew_%s_ps %.1f" $name $corner $high $name $corner [expr {$high - $low}]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $summary [format "%s_insertion_%s_ps %.1f\n%s_skew_%s_ps %.1f\n%s_mean_%s_ps %.1f" \
+      $name $corner $high $name $corner [expr {$high - $low}] $name $corner $mean]
   }
 }
 

@@ -120,20 +120,4 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# LANE WIRES RELEASED
-# The lane wires stay whole through placement. Their global routes take a few of them over the
-# slew limit, and the repair on global routes may buffer those, so the nets are released here.
-# The drivers and repeaters stay kept.
-if {[llength $partitions] > 0} {
-  set nets [get_nets -of_objects [get_pins $lane_pins]]
-  foreach repeater [get_cells -quiet lane_repeater*] {
-    lappend nets {*}[get_nets -of_objects [get_pins -of_objects $repeater]]
-  }
-  set names [lsort -unique [lmap net $nets {get_full_name $net}]]
-  foreach name $names {
-    unset_dont_touch [get_nets $name]
-  }
-  puts "LANES [llength $names] lane nets released for later repair"
-}
-
 save_stage 7_placed

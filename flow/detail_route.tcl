@@ -16,6 +16,8 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+keep_lanes 1
+keep_trunk_routes
 
 # DETAILED ROUTE
 # A call that ends with a few knots left can be followed by another, which goes on from its

@@ -47,15 +47,6 @@ foreach corner {ss ff} {
 }
 
 # REPORTS
-proc clock_arrival {clock pin corner} {
-  # Mean of the early and late rising arrival of a clock at a pin, in ps.
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "no rising arrival of $clock at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
 set summary [open $results/reports/11_final_summary.txt w]
 puts $summary [format "setup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ps %.1f\nhold_tns_ps %.1f" \
   [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] \
@@ -75,7 +66,9 @@ foreach clock_object [all_clocks] {
     set times [lmap pin $registers {clock_arrival $name $pin $corner}]
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
-    puts $summary [format "%s_insertion_%s_ps %.1f\n%s_skew_%s_ps %.1f" $name $corner $high $name $corner [expr {$high - $low}]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $summary [format "%s_insertion_%s_ps %.1f\n%s_skew_%s_ps %.1f\n%s_mean_%s_ps %.1f" \
+      $name $corner $high $name $corner [expr {$high - $low}] $name $corner $mean]
   }
 }
 

@@ -29,6 +29,8 @@ foreach {layer adjustment} $route_adjustments {
 
 # GLOBAL ROUTE
 # Without -allow_congestion the stage stops on any overflow, and the report shows where.
+keep_lanes 1
+keep_trunk_routes
 global_route -congestion_iterations 100 -congestion_report_file $results/reports/9_congestion.rpt
 
 # ANTENNAS
@@ -46,6 +48,7 @@ repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+keep_lanes 0
 repair_timing -hold -hold_margin $hold_margin
 
 # SHIFT HOLD
@@ -78,11 +81,8 @@ read_sdc $functional_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set_dont_use $hold_cells
-if {[llength $partitions] > 0} {
-  # The trunk's taps are matched again on the global routes, which differ from the trial route.
-  set trunk_rematch 1
-  source flow/clock_trunk.tcl
-}
+keep_lanes 1
+join_fences
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/reports/9_congestion_final.rpt

@@ -140,6 +140,124 @@ proc save_stage {name} {
   write_def $results/$name.def
 }
 
+proc clock_arrival {clock pin corner} {
+  # Mean of the early and late rising arrival of a clock at a pin, in ps.
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc join_fences {} {
+  # The legaliser keeps cells that belong to no group out of a fence, so a clock buffer or a hold
+  # cell whose loads all lie in one fence joins that fence's group, chains of hold cells included.
+  # Repeaters stay out, or a lane wire's whole chain would be drawn into the column.
+  set block [ord::get_db_block]
+  set joined 0
+  if {[llength [$block getGroups]] == 0} {
+    return $joined
+  }
+  while 1 {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$output getNet] getBTerms]] > 0 && ![string match hold* [$inst getName]]} {
+        continue
+      }
+      if {[[$output getNet] getSigType] ne "CLOCK" && ![string match hold* [$inst getName]]} {
+        continue
+      }
+      set groups [lsort -unique [lmap iterm [[$output getNet] getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $inst || ([string match hold* [$other getName]] && [$other getGroup] eq "NULL")} continue
+        $other getGroup
+      }]]
+      # A hold cell at a port joins the fence of the register on its other side.
+      if {[llength $groups] == 0 && [string match hold* [$inst getName]]} {
+        set input [$inst findITerm A]
+        set groups [lsort -unique [lmap iterm [[$input getNet] getITerms] {
+          set other [$iterm getInst]
+          if {$other eq $inst || ([string match hold* [$other getName]] && [$other getGroup] eq "NULL")} continue
+          $other getGroup
+        }]]
+      }
+      if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+        [lindex $groups 0] addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  puts "FENCES $joined cells joined the fence of their loads"
+  return $joined
+}
+
+proc lane_nets {} {
+  # The top's lane wires between the columns and the quarters, with their repeaters' nets.
+  global lane_pins
+  set nets [get_nets -of_objects [get_pins $lane_pins]]
+  foreach repeater [get_cells -quiet lane_repeater*] {
+    lappend nets {*}[get_nets -of_objects [get_pins -of_objects $repeater]]
+  }
+  return [lsort -unique [lmap net $nets {get_full_name $net}]]
+}
+
+proc keep_lanes {keep} {
+  # Repair leaves the lane wires whole, on the layers of lane_layers, except to pad hold.
+  global partitions lane_layers
+  if {[llength $partitions] == 0} {
+    return
+  }
+  set nets [get_nets [lane_nets]]
+  if {$keep} {
+    set_dont_touch $nets
+    set_net_routing -layers $lane_layers $nets
+  } else {
+    unset_dont_touch $nets
+  }
+}
+
+proc keep_trunk_routes {} {
+  # The trunk's nets up to the taps are routed first and kept near their shortest, so that the global
+  # and detailed routes keep the delays that the taps were matched on. The taps' own nets are left
+  # out: with the rule on them, the tree builder built no trees below the taps. Behind the hold cells and repairs the
+  # global route had taken some of them 60 ps longer.
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match trunk_* $name] || [string match trunk_tap_* $name] || [string match trunk_tree_* $name]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set span [micron [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set_net_routing -max_length [expr {1.2 * $span + 20.0}] [get_nets [$net getName]]
+    incr count
+  }
+  return $count
+}
+
 proc micron {value} {
   return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }

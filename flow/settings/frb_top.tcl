@@ -70,23 +70,35 @@ set place_density 0.55
 # LANE WIRES
 set lane_pins {u_quarter*/lane_in* u_quarter*/lane_out*}
 set lane_reach 170.0               ;# longest lane wire that one driver keeps within the slew limit
+set lane_layers M6-M7              ;# the top's own layers, over the quarters
 
 # CLOCK TRUNK
 set trunk_clock core_clk
 set trunk_layers M6-M7
-set trunk_buffer BUFx24_ASAP7_75t_R
-set tap_buffer BUFx16f_ASAP7_75t_R
-# Delay cells in front of an early tap, from the least delay to the most.
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set tap_buffer BUFx16f_ASAP7_75t_SL
+# Delay cells in front of an early tap, from the least delay to the most. They are SLVT cells like the
+# trunk and the trees, so that a delay matched at SS stays matched at FF, and their small inputs keep a
+# new cell from slowing the one before it.
 set trunk_delay_cells {
-  BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
-  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+  BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
 }
 set trunk_tolerance 4.0            ;# ps either side of the aim at a tap buffer's input, SS
-set trunk_rounds 40
+set trunk_rounds 60
 set trunk_match_routes 1           ;# match on a trial global route rather than the placement estimate
 set tap_least_sinks 16             ;# fewer registers than this get no tree of their own
+# The trees of the top's own registers are delayed to the partitions' mean flop latency.
+set tree_tolerance 5.0             ;# ps at SS, mean of a tap's registers
+set tree_rounds 100
+set tree_driver BUFx4_ASAP7_75t_SL   ;# drives a tree from the end of its delay chain
+# The west columns capture the lane inputs, whose hold budget is 30 ps, and the east columns launch
+# the lane outputs, whose hold budget is 0, so the one is clocked early and the other late, in ps.
+set tree_offsets {west_column_* -15.0 east_column_* 15.0}
 
 # CLOCK TREE
 # The trunk routes on M6 and M7, and a lower clock layer let its nets drop to M4, which made the south half late.
 set clock_bottom_layer M6
+# The columns' registers face ports whose hold budget counts from the registers' mean arrival.
+set clock_skew_limit 30
+set keep_clock_tree 1
 

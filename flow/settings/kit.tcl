@@ -66,12 +66,14 @@ set margin_y 1.08
 
 # CLOCK TREE
 # The platform prices clock wires at 51 ohm/um, but the tree is routed on M5 at 19.
+# SLVT buffers of x12 and up took a quarter's tree from 430 to 275 ps at SS, for a few hundred cells.
 set clock_wire_layer M5
 set clock_bottom_layer M4
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set sram_clock_buffer BUFx4_ASAP7_75t_R
 set clock_skew_limit 60            ;# ps, within a partition
+set keep_clock_tree 0
 set setup_margin 10                ;# ps, for the wires still to come
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so the block keeps 10 ps.
 set hold_margin 10

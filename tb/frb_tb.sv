@@ -239,6 +239,23 @@ module frb_tb;
     return request_of(wave, CLASS_LOAD, '1, lanes_one_line(page));
   endfunction
 
+  // The leading quarter's lanes lie on lines 0 and 1 of the page, and every other quarter's lanes on the one line
+  // given for it, or on none (-1, left out of the lane mask).
+  function automatic west_t handover_request(logic [5:0] wave, logic [PAGE_BITS-1:0] page, int leader, int lines [4]);
+    logic [LANE_VECTOR_BITS-1:0] lanes;
+    logic [31:0] mask;
+    int quarter;
+    int line;
+    mask = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      quarter = lane / QUARTER_LANES;
+      line = (quarter == leader) ? ((lane % QUARTER_LANES) / (QUARTER_LANES / 2)) : lines[quarter];
+      lanes[lane*LANE_BITS +: LANE_BITS] = make_lane({page, 12'(line * 128 + lane * 4)});
+      mask[lane] = line >= 0;
+    end
+    return request_of(wave, CLASS_LOAD, mask, lanes);
+  endfunction
+
   function automatic west_t follower(logic [5:0] wave);
     return request_of(wave, random_access(), random_mask(), lanes_random(0));
   endfunction
@@ -348,8 +365,8 @@ module frb_tb;
     end
   endtask
 
-  // Waits for at least the given number of pending reports, then reads and frees all of them.
-  task automatic collect_ring(int at_least, int timeout_cycles, output logic [63:0] reports [$]);
+  // Waits for at least the given number of pending reports, then reads and frees all of them, or the first few.
+  task automatic collect_ring(int at_least, int timeout_cycles, int most, output logic [63:0] reports [$]);
     int pending;
     int waited;
     logic [63:0] report;
@@ -368,7 +385,7 @@ module frb_tb;
       end
       pending_reports(pending);
     end
-    for (int index = 0; index < pending; index++) begin
+    for (int index = 0; index < pending && index < most; index++) begin
       u_handler.read_report(report, accept_ns, ok);
       expect_ok(ok, "report read");
       void'(frb_ref_model::check_report(report, accept_ns));
@@ -381,13 +398,15 @@ module frb_tb;
   // One process reads the ring for every step of a test, so that the checks of a report are built once.
   int collect_at_least = 0;
   int collect_timeout = 0;
+  int collect_most = 0;
   bit collect_start = '0;
   bit collect_done = '0;
   logic [63:0] collected [$];
 
-  task automatic collect(int at_least, int timeout_cycles, output logic [63:0] reports [$]);
+  task automatic collect(int at_least, int timeout_cycles, output logic [63:0] reports [$], input int most = ENTRIES);
     collect_at_least = at_least;
     collect_timeout = timeout_cycles;
+    collect_most = most;
     collect_done = 1'b0;
     collect_start = 1'b1;
     while (!collect_done) begin
@@ -400,7 +419,7 @@ module frb_tb;
     forever begin
       wait (collect_start);
       collect_start = 1'b0;
-      collect_ring(collect_at_least, collect_timeout, collected);
+      collect_ring(collect_at_least, collect_timeout, collect_most, collected);
       collect_done = 1'b1;
     end
   end
@@ -669,8 +688,16 @@ module frb_tb;
     logic [PAGE_BITS-1:0] other_page;
     logic [LANE_VECTOR_BITS-1:0] lanes;
     logic [47:0] address;
+    int since;
+    logic [63:0] report;
+    logic [63:0] reports [$];
+    logic [31:0] value;
+    real accept_ns;
+    bit ok;
+    bit error;
+    bit aborted;
     make_pools(32, 0);
-    exclude_waves(9, 10);
+    exclude_waves(9, 11);
     background_percent = 100;
     u_coalescer.background = 1'b1;
     service_off();
@@ -713,6 +740,68 @@ module frb_tb;
     $display("FIGURE replay_lines_per_slot %0.3f", real'(lines) / real'(offered));
     $display("replay of wave 9 from cycle %0d to %0d: %0d transfers in %0d slots without a pass-through request",
              first, last, lines, offered);
+
+    // two lanes of one quarter on two lines, for every pair of lanes in every quarter
+    service_off();
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    send(fault_request(6'd11, page), id);
+    for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+      for (int low = 0; low < QUARTER_LANES; low++) begin
+        for (int high = low + 1; high < QUARTER_LANES; high++) begin
+          send_quietly(request_of(6'd11, CLASS_LOAD, (32'd1 << (quarter * QUARTER_LANES + low)) |
+                                  (32'd1 << (quarter * QUARTER_LANES + high)),
+                                  lanes_stride(mapped_pool[(low + high) % 32], 12'h000, 128)));
+        end
+      end
+    end
+
+    // hand-overs after a leader's last line that also took every lane of the next quarters
+    send_quietly(handover_request(6'd11, mapped_pool[0], 0, '{0, 1, 2, 3}));
+    send_quietly(handover_request(6'd11, mapped_pool[1], 0, '{0, 1, 1, 2}));
+    send_quietly(handover_request(6'd11, mapped_pool[2], 1, '{-1, 0, 1, 2}));
+    send_quietly(handover_request(6'd11, mapped_pool[3], 0, '{0, 1, -1, 1}));
+    send_quietly(handover_request(6'd11, mapped_pool[4], 2, '{-1, -1, 0, 1}));
+    wait_sent();
+    service_on();
+    wait_released(6'd11, 0, 4000);
+
+    // The pins keep the wave's last request while west_valid is low, and the release must not read them.
+    u_coalescer.background = 1'b0;
+    wait_sent();
+    u_coalescer.hold_idle = 1'b1;
+    since = core_cycle;
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    send(fault_request(6'd11, page), id);
+    send(follower(6'd11), id);
+    wait_released(6'd11, since, 3000);
+    u_coalescer.hold_idle = 1'b0;
+
+    // A ring read right after a release meets the write of an uncorrectable report, whose entry lies behind more
+    // entries at each step. The fault report is read once first, so that a report stays pending for the raced read.
+    service_off();
+    for (int offset = 0; offset < 16; offset++) begin
+      since = core_cycle;
+      page = fresh_page();
+      unmap_page(page, 1'b1);
+      send(fault_request(6'd11, page), id);
+      for (int index = 0; index < 3 + offset % 4; index++) begin
+        send_quietly(request_of(6'd11, CLASS_LOAD, '1, lanes_one_line(mapped_pool[index])));
+      end
+      wait_pending(1, 3000);
+      write_register(REG_INJECT, {11'd0, 1'b1, 1'b1, 7'd90, 7'(offset + 3), 5'(offset)});
+      send(request_of(6'd11, CLASS_LOAD, '1, lanes_one_line(mapped_pool[offset])), id);
+      u_handler.read_report(report, accept_ns, ok);
+      expect_ok(ok, "report read");
+      void'(frb_ref_model::check_report(report, accept_ns));
+      resolve_report(report);
+      release_slot(report_slot(report));
+      u_handler.access(1'b0, REG_RING_DATA_LO, 32'd0, fabric_cycle + 1, value, error, aborted, accept_ns);
+      expect_ok(!error && !aborted, "ring read after a release");
+      collect(2, 3000, reports);
+      wait_released(6'd11, since, 3000);
+    end
     finish_test();
   endtask
 
@@ -739,6 +828,17 @@ module frb_tb;
     logic [PAGE_BITS-1:0] pages [$];
     logic [63:0] reports [$];
     logic [31:0] mask;
+    logic [63:0] more [$];
+    logic [31:0] pointers;
+    int since;
+    int first_ids [WAVES];
+    int late_ids [WAVES];
+    bit stopped;
+    int waited;
+    logic [5:0] lone_waves [4];
+    bit lone [WAVES];
+    logic [PAGE_BITS-1:0] page_c;
+    logic [LANE_VECTOR_BITS-1:0] lanes;
     make_pools(32, 12);
     exclude_waves(3, 6);
     background_percent = 70;
@@ -837,6 +937,106 @@ module frb_tb;
     end
     service_on();
     core_wait(1200);
+    finish_test(1'b0);
+
+    // Wave 63 fills the table, and every other wave logs a fault on a shared page and then one on a page that the
+    // full table refuses. Each wave's replay stops at that entry and resumes from it once the page has a slot. The
+    // second round logs 112 more entries first, so that the marked entries spread over most of the log and every
+    // wave resumes at another entry number.
+    // Four waves, whose numbers hold both values of every bit, log instead a fault whose one faulted lane is
+    // uncorrectable. That entry is never looked up, so their replay resumes without a release.
+    lone_waves = '{6'd0, 6'd21, 6'd42, 6'd62};
+    lone = '{default: 1'b0};
+    foreach (lone_waves[index]) begin
+      lone[lone_waves[index]] = 1'b1;
+    end
+    for (int round = 0; round < 2; round++) begin
+      since = core_cycle;
+      pages.delete();
+      for (int index = 0; index < SLOTS - 1; index++) begin
+        pages.push_back(fresh_page());
+        unmap_page(pages[index], 1'b1);
+      end
+      send(request_of(6'd63, CLASS_LOAD, '1, lanes_pages(pages)), id);
+      for (int index = 0; index < 112 * round; index++) begin
+        send_quietly(request_of(6'd63, CLASS_LOAD, '1, lanes_one_line(mapped_pool[index % 32])));
+      end
+
+      // The blocker's reports are skipped in one pointer write. Its release is blind.
+      wait_pending(SLOTS - 1, 3000);
+      read_register(REG_RING_POINTERS, pointers);
+      write_register(REG_RING_POINTERS, {24'd0, 8'(pointers[7:0] + 8'(SLOTS - 1))});
+
+      page_a = fresh_page();
+      page_b = fresh_page();
+      unmap_page(page_a, 1'b1);
+      unmap_page(page_b, 1'b1);
+      for (int wave = 0; wave < WAVES - 1; wave++) begin
+        send(fault_request(6'(wave), page_a), first_ids[wave]);
+      end
+      collect(1, 3000, reports);
+      for (int wave = 0; wave < WAVES - 1; wave++) begin
+        if (!lone[wave]) begin
+          send(fault_request(6'(wave), page_b), late_ids[wave]);
+        end
+      end
+      page_c = fresh_page();
+      unmap_page(page_c, 1'b1);
+      foreach (lone_waves[index]) begin
+        lanes = lanes_one_line(mapped_pool[index]);
+        lanes[(9 * index + 3) * LANE_BITS + VA_LSB + 12 +: PAGE_BITS] = page_c;
+        write_register(REG_INJECT, {11'd0, 1'b1, 1'b1, 7'd40, 7'(index + 5), 5'(9 * index + 3)});
+        send(request_of(lone_waves[index], CLASS_LOAD, '1, lanes), late_ids[lone_waves[index]]);
+      end
+
+      // Every look-up of the shared page must be done before its release, or it takes a slot again.
+      wait_sent();
+      core_wait(WAVES * 24);
+      collect(0, 3000, more);
+      if (more.size() != 0) begin
+        frb_ref_model::fail("a page was reported with the de-duplication table full");
+      end
+
+      // the shared page's release replays every wave up to its refused entry
+      resolve_report(reports[0]);
+      release_slot(report_slot(reports[0]));
+      waited = 0;
+      stopped = 1'b0;
+      while (!stopped && waited < 3000) begin
+        core_wait(50);
+        waited += 50;
+        stopped = 1'b1;
+        for (int wave = 0; wave < WAVES - 1; wave++) begin
+          stopped &= frb_ref_model::requests[first_ids[wave]].state == frb_ref_model::ST_DONE;
+        end
+      end
+      core_wait(100);
+      for (int wave = 0; wave < WAVES - 1; wave++) begin
+        if (frb_ref_model::requests[first_ids[wave]].state != frb_ref_model::ST_DONE ||
+            frb_ref_model::requests[late_ids[wave]].transfer_next != 0 || !frb_ref_model::parked[wave]) begin
+          frb_ref_model::fail($sformatf("wave %0d did not replay up to its fault that the full table refused", wave));
+        end
+      end
+
+      // the blocker's release lets the refused page in, and its release lets every wave finish
+      foreach (pages[index]) begin
+        frb_tb_page_table::resolve(pages[index], KIND_NOT_PRESENT);
+      end
+      release_wave(6'd63, '1);
+      collect(1, 3000, reports);
+      if (report_page(reports[0]) != page_b) begin
+        frb_ref_model::fail($sformatf("report %h once the table had room does not name the refused page", reports[0]));
+      end
+      core_wait(WAVES * 24);
+      resolve_report(reports[0]);
+      release_slot(report_slot(reports[0]));
+      for (int wave = 0; wave < WAVES; wave++) begin
+        wait_released(6'(wave), since, 3000);
+      end
+
+      // The blind release may also re-report the slot that the refused page took meanwhile, which reads back void.
+      collect(0, 3000, more);
+    end
     finish_test();
   endtask
 
@@ -1152,6 +1352,20 @@ module frb_tb;
       resolve_report(reports[1]);
       release_slot(report_slot(reports[1]));
       drain_waves('{6'd23, 6'd24}, since);
+
+      // by wave on a shared slot, whose re-report meets the new report of another wave's look-up
+      page = fresh_page();
+      own_page = fresh_page();
+      unmap_page(page, 1'b1);
+      unmap_page(own_page, 1'b1);
+      send(fault_request(6'd25, page), id);
+      send(fault_request(6'd26, page), id);
+      collect(1, 3000, reports);
+      resolve_report(reports[0]);
+      write_register(REG_RELEASE_MASK, 32'd1 << report_slot(reports[0]));
+      race_write(request_of(6'd27, CLASS_LOAD, 32'h0000_00FF, lanes_one_line(own_page)), lead, REG_RELEASE_WAVE, 32'd25, own_page,
+                 KIND_NOT_PRESENT);
+      drain_waves('{6'd25, 6'd26, 6'd27}, since);
     end
 
     // The window must hold look-ups before and after the release, so that it spans the cycle of the release.
@@ -1237,6 +1451,11 @@ module frb_tb;
     logic [63:0] reports [$];
     int count;
     int shared_count;
+    logic [63:0] more [$];
+    logic [PAGE_BITS-1:0] first_pages [$];
+    logic [PAGE_BITS-1:0] slot_pages [SLOTS];
+    logic [3:0] kind;
+    logic [31:0] mask;
     make_pools(32, 0);
     exclude_waves(40, 52);
     background_percent = 50;
@@ -1285,6 +1504,72 @@ module frb_tb;
       frb_ref_model::fail($sformatf("the 32-page gather gave %0d reports", count));
     end
     service_off();
+
+    // Every slot is hit by a second wave and re-reported for it. The second round takes the complement of
+    // each page and another kind, so that every bit of every slot's tag is seen at both values.
+    for (int round = 0; round < 2; round++) begin
+      kind = (round == 0) ? KIND_NOT_PRESENT : 4'd14;
+      pages.delete();
+      for (int index = 0; index < SLOTS; index++) begin
+        if (round == 0) begin
+          first_pages.push_back(fresh_page());
+          pages.push_back(first_pages[index]);
+          unmap_page(pages[index], 1'b1);
+        end else begin
+          pages.push_back(~first_pages[index]);
+          map_page(pages[index], 1'b1, 1'b1);
+          set_other_kind(pages[index], kind);
+        end
+      end
+      send(request_of(6'd51, CLASS_LOAD, '1, lanes_pages(pages)), id);
+      collect(SLOTS, 3000, reports);
+      send(request_of(6'd52, CLASS_LOAD, '1, lanes_pages(pages)), id);
+      core_wait(400);
+      foreach (reports[index]) begin
+        slot_pages[report_slot(reports[index])] = report_page(reports[index]);
+        resolve_report(reports[index]);
+      end
+      release_wave(6'd51, '1);
+      collect(SLOTS, 3000, more);
+      foreach (more[index]) begin
+        if (report_wave(more[index]) != 6'd52 || report_kind(more[index]) != kind ||
+            report_page(more[index]) != slot_pages[report_slot(more[index])] ||
+            more[index][RPT_ENTRY_LSB +: 8] != 0 || more[index][RPT_LANE_LSB +: 5] != 0) begin
+          frb_ref_model::fail($sformatf("report %h after the release of wave 51 is not the re-report of slot %0d for wave 52",
+                                        more[index], report_slot(more[index])));
+        end
+      end
+      release_wave(6'd52, '1);
+      wait_released(6'd51, 0, 3000);
+      wait_released(6'd52, 0, 3000);
+    end
+
+    // Half the reports are read, and a blind release by wave frees the other half's slots first. Those reports
+    // were written before the release, so they read back void.
+    pages.delete();
+    for (int index = 0; index < SLOTS; index++) begin
+      pages.push_back(fresh_page());
+      unmap_page(pages[index], 1'b1);
+    end
+    send(request_of(6'd49, CLASS_LOAD, '1, lanes_pages(pages)), id);
+    wait_pending(SLOTS, 3000);
+    collect(SLOTS, 3000, reports, SLOTS / 2);
+    mask = '0;
+    foreach (reports[index]) begin
+      mask[report_slot(reports[index])] = 1'b1;
+    end
+    foreach (pages[index]) begin
+      frb_tb_page_table::resolve(pages[index], KIND_NOT_PRESENT);
+    end
+    release_wave(6'd49, ~mask);
+    collect(SLOTS / 2, 3000, more);
+    foreach (more[index]) begin
+      if (report_kind(more[index]) != KIND_NONE || mask[report_slot(more[index])]) begin
+        frb_ref_model::fail($sformatf("report %h of a slot freed before it was read is not void", more[index]));
+      end
+    end
+    release_wave(6'd49, mask);
+    wait_released(6'd49, 0, 3000);
 
     // waves 47 and 48 share one slot, whose re-report will meet the full ring
     shared_page = fresh_page();
@@ -1401,8 +1686,9 @@ module frb_tb;
     logic [31:0] mask;
     logic [63:0] reports [$];
     logic [63:0] earlier_reports [$];
+    int since;
     make_pools(32, 0);
-    exclude_waves(55, 57);
+    exclude_waves(55, 58);
     background_percent = 50;
     u_coalescer.background = 1'b1;
     service_off();
@@ -1443,13 +1729,6 @@ module frb_tb;
     send(request_of(6'd55, CLASS_LOAD, 32'h7FFF_FFFF, lanes_random(0)), id);
     core_wait(20);
 
-    // single errors over the decoders of the first quarter, every lane at four bit positions
-    for (int index = 0; index < 32; index++) begin
-      arm_injection(5'(index % 8), (37 * index + 5) % WORD_BITS, 0, 1'b0);
-      send(request_of(6'd55, CLASS_LOAD, '1, lanes_random(0)), id);
-      core_wait(4);
-    end
-
     // a double error on one lane of a faulted request: both reports name the same entry
     page = fresh_page();
     unmap_page(page, 1'b1);
@@ -1486,6 +1765,29 @@ module frb_tb;
     service_on();
     wait_released(6'd55, 0, 6000);
     wait_released(6'd56, 0, 6000);
+
+    // A single error at every bit of every lane of the first quarter. The quarters are copies of one design.
+    service_off();
+    u_coalescer.background = 1'b0;
+    for (int lane = 0; lane < QUARTER_LANES; lane++) begin
+      since = core_cycle;
+      page = fresh_page();
+      unmap_page(page, 1'b1);
+      send(fault_request(6'd58, page), id);
+      for (int position = 0; position < WORD_BITS; position++) begin
+        write_register(REG_INJECT, {11'd0, 1'b1, 1'b0, 7'd0, 7'(position), 5'(lane)});
+        send(request_of(6'd58, CLASS_LOAD, '1, lanes_one_line(mapped_pool[position % 32])), id);
+      end
+      // an uncorrectable report of wave 55 may still be in the ring
+      collect(1, 3000, reports);
+      foreach (reports[index]) begin
+        if (report_wave(reports[index]) == 6'd58) begin
+          resolve_report(reports[index]);
+          release_slot(report_slot(reports[index]));
+        end
+      end
+      wait_released(6'd58, since, 3000);
+    end
     finish_test();
   endtask
 
@@ -1897,10 +2199,10 @@ module frb_tb;
   end
 
   // WATCHDOG
-  // The running totals of the scoreboard cover 40,000 cycles, so every run ends well before that.
+  // The running totals of the scoreboard cover 50,000 cycles, so every run ends well before that.
   initial begin
     #1;
-    while (core_cycle < 38000 && $realtime < watchdog_ns) begin
+    while (core_cycle < 48000 && $realtime < watchdog_ns) begin
       #(100.0);
     end
     frb_ref_model::fail($sformatf("watchdog: run %s still going in cycle %0d", test_name, core_cycle));

@@ -17,6 +17,7 @@ module frb_tb_coalescer
   int cycle = 0;
   bit background = '0;                 // fill free slots with background traffic
   int noise_percent = 10;         // fault bits outside the lane mask on requests that do not fault
+  bit hold_idle = '0;                  // idle cycles keep the last request on the pins
 
   // Requests from the test, sent in order
   west_t queue_request [$];
@@ -83,10 +84,12 @@ module frb_tb_coalescer
 
   task automatic drive_idle();
     west_t filler;
-    filler = junk();
     west_valid <= 1'b0;
-    west_header <= filler.header;
-    west_lane <= filler.lanes;
+    if (!hold_idle) begin
+      filler = junk();
+      west_header <= filler.header;
+      west_lane <= filler.lanes;
+    end
   endtask
 
   // Each edge decides the slot of the next cycle. A slot request in cycle k empties slot k+2.

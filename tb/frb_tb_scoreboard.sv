@@ -17,7 +17,7 @@ module frb_tb_scoreboard
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_CYCLES = 40000;
+  localparam int MAX_CYCLES = 50000;
   localparam int PROGRESS_LIMIT = 1000;
   localparam int WAVE_PROGRESS_LIMIT = 12000;
 

@@ -52,6 +52,22 @@ if {$violations > 0} {
   error "$violations router DRC violations, listed in $drc_report"
 }
 
+# REPAIR ON THE ROUTED DATABASE
+# The estimates before routing miss a few long nets: on extracted wires a BUFx2 in the quarter
+# drove four hold-buffer flops at 0.42 ns against the 0.32 ns limit. Each round repairs slew,
+# capacitance, setup and hold on the extraction, routes the touched nets again and keeps the
+# round only if it gains.
+repair_routed_timing \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -setup_margin 0 -hold_margin $hold_margin \
+  -route_args [list -output_drc $drc_report -bottom_routing_layer $signal_bottom_layer -top_routing_layer $top_layer]
+set violations [route_violations $drc_report]
+puts "ROUTE after repair: $violations router DRC violations"
+if {$violations > 0} {
+  write_db $results/10_route_failed.odb
+  error "$violations router DRC violations after the repair, listed in $drc_report"
+}
+
 # REPORTS
 set summary [open $results/reports/10_route_summary.txt w]
 puts $summary "router_violations $violations"

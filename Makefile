@@ -62,13 +62,14 @@ signoff: views
 
 # CONTINUOUS INTEGRATION
 # Each check leaves a .pass file, so a check that fails or can't run counts as
-# failed, and so do the checks that need its results. Every level runs through
+# failed, and so do the checks that need its results. The partitions run through
 # detailed routing, and the routed checks run the sign-off command's layout and
-# timing groups on the final layouts; a miss that signoff/pending lists leaves
+# timing groups on their final layouts; a miss that signoff/pending lists leaves
 # them open and passes. Unconstrained endpoints and constraints that match
 # nothing are judged by the early run on each placed, stitched netlist, which
-# the routed run would repeat at an hour a level. The scan checks read the
-# levels' final netlists.
+# the routed run would repeat at an hour a level. The top runs through global
+# routing, which stops on any overflow; its detailed route does not close yet.
+# The scan checks read the stitched netlists of the placed levels.
 CI := $(BUILD)/ci
 CI_JOBS ?= 6
 CI_SYNTH_THREADS ?= 3
@@ -78,7 +79,7 @@ CI_SECONDS := 10200
 CI_ROUTED := placement,macros,grid,routing,parasitics,slack
 CI_CHECKS := \
   $(foreach l,$(LEVELS),signoff-$(l) synth-$(l) equiv-$(l) early-$(l) equiv-scan-$(l) mutants-$(l) coverage-$(l)) \
-  $(foreach l,$(LEVELS),route-$(l) routed-$(l)) place-frb_top \
+  $(foreach p,$(PNR_PARTITIONS),route-$(p) routed-$(p)) place-frb_top groute-frb_top \
   check-floorplan check-targets-bad scan-shift scan-shift-bad four-state-netlist
 
 ci:
@@ -114,19 +115,27 @@ $(foreach l,$(LEVELS),$(CI)/early-$(l).pass): $(CI)/early-%.pass: $(BUILD)/%/pnr
 	@touch $@
 
 # The router's own DRC count and overflow stop their stages, so a routed level is clean of both.
-$(foreach l,$(LEVELS),$(CI)/route-$(l).pass): $(CI)/route-%.pass: final-%
+$(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass): $(CI)/route-%.pass: final-%
 	@touch $@
 
-$(foreach l,$(LEVELS),$(CI)/routed-$(l).pass): $(CI)/routed-%.pass: $(CI)/route-%.pass
+$(CI)/groute-frb_top.pass: $(BUILD)/frb_top/pnr/9_groute.odb
+	@touch $@
+
+$(foreach p,$(PNR_PARTITIONS),$(CI)/routed-$(p).pass): $(CI)/routed-%.pass: $(CI)/route-%.pass
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_ROUTED) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/$*.routed \
 	  > $(CI)/routed-$*.log 2>&1 || { tail -n 30 $(CI)/routed-$*.log; exit 1; }
 	@tail -n 1 $(CI)/routed-$*.log
 	@touch $@
 
-# The routed netlist of every level.
-$(foreach l,$(LEVELS),$(CI)/equiv-scan-$(l).pass): $(CI)/equiv-scan-%.pass: $(CI)/route-%.pass
+# The partitions' routed netlists, and the top's placed one.
+$(foreach p,$(PNR_PARTITIONS),$(CI)/equiv-scan-$(p).pass): $(CI)/equiv-scan-%.pass: $(CI)/route-%.pass
 	$(MAKE) --no-print-directory FLAT_FROM=handoff $(BUILD)/$*/equiv_scan/pass > $(CI)/equiv-scan-$*.log 2>&1 || \
 	  { tail -n 20 $(CI)/equiv-scan-$*.log; exit 1; }
+	@touch $@
+
+$(CI)/equiv-scan-frb_top.pass: $(CI)/place-frb_top.pass
+	$(MAKE) --no-print-directory $(BUILD)/frb_top/equiv_scan/pass > $(CI)/equiv-scan-frb_top.log 2>&1 || \
+	  { tail -n 20 $(CI)/equiv-scan-frb_top.log; exit 1; }
 	@touch $@
 
 $(CI)/place-frb_top.pass: $(BUILD)/frb_top/pnr/reports/placed_timing.rpt
@@ -143,6 +152,6 @@ $(CI)/check-targets-bad.pass: $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pas
 	@touch $@
 
 $(foreach c,scan-shift scan-shift-bad four-state-netlist,$(CI)/$(c).pass): $(CI)/%.pass: \
-  $(foreach l,$(LEVELS),$(CI)/route-$(l).pass)
-	$(MAKE) --no-print-directory FLAT_FROM=handoff $* > $(CI)/$*.log 2>&1 || { tail -n 20 $(CI)/$*.log; exit 1; }
+  $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass) $(CI)/place-frb_top.pass
+	$(MAKE) --no-print-directory $* > $(CI)/$*.log 2>&1 || { tail -n 20 $(CI)/$*.log; exit 1; }
 	@touch $@

@@ -250,7 +250,7 @@ At the top a ``BUFx12f`` is put in before global placement after every top cell 
 It drives the partition pins alone, so that the driver keeps its other loads nearby, and it joins its driver's fence.
 During placement repair keeps off the lane wires, and detailed placement gives every lane wire longer than 170 um one ``BUFx12f`` in the channel or band beside its column end, at the point that halves the wire.
 Repair then fixes slew, capacitance and fan-out, and setup with ideal clocks, using only the Vt families that synthesis chose.
-At the end of placement the lane nets are released, so that the repair on global routes can mend the few that their routes take over the slew limit.
+The lane wires stay whole after placement too, on ``lane_layers`` (M4 to M7), and are opened only while hold is repaired. Released to the repairs, they took 9,000 buffers at the clock tree stage and 36,000 on the global routes, nearly all for margins that no limit asks for, and those buffers filled the pair channels.
 The placed timing is taken at SS with the SDC's 30 ps of setup uncertainty and derates of 5% on cells and wires and 10% on the SRAMs, whose views are typical only.
 The top times the partitions by their own SS views, written from the placed partitions with the placement's wire estimate and without derates or the port driver, so paths through them are estimates.
 
@@ -290,7 +290,7 @@ Routability of the top
 The top's global route uses M2 to M7 with the flow's layer adjustments (0.5 on M2, 0.3 on M3 and 0.25 above).
 It leaves no gcell edge short of free tracks, but 34,925 edges carry more than their adjusted capacity (50,495 tracks in all), so only detailed routing will tell whether the top closes.
 Setup on the global routes is +101.1 ps at SS with ideal clocks.
-124 pins are over the 320 ps slew limit on the global routes, nearly all of them lane repeaters and lane pins (worst 542 ps at ``u_quarter2/lane_in[725]``), which the repair on global routes may now buffer.
+124 pins are over the 320 ps slew limit on the global routes, nearly all of them lane repeaters and lane pins (worst 542 ps at ``u_quarter2/lane_in[725]``), which the repair on global routes could then buffer. That text describes the placement before the clock trees; the outcome after them is in the run records.
 
 A lane wire is up to about 380 um long by the strip geometry (lane order, R0 and MX copies, pins at the inner edge), beyond what one driver keeps within the slew limit on M6.
 About 3,850 lane wires therefore carry one repeater each, which can stand only in the channels and bands.
@@ -301,6 +301,8 @@ Clock trunk
 
 The top builds its own trunk for ``core_clk`` at the start of the clock tree stage, and every trunk buffer stands at a place computed from the partitions, channels and fences.
 The clock enters at the middle of the west edge and reaches the block centre on M6, and M7 trunks run over quarters 1 and 2 to the centres of the pair channels.
+Every trunk cell is an SLVT ``BUFx24``, because buffer delay is most of the trunk's time at SS.
+An earlier trunk with a buffer at the replay partition's west edge and a relay halfway along each arm took about 460 ps to its taps, against about 335 ps now.
 
 .. list-table::
    :header-rows: 1
@@ -310,19 +312,13 @@ The clock enters at the middle of the west edge and reaches the block centre on 
      - drives
    * - ``trunk_root``
      - at the ``core_clk`` port
-     - ``trunk_west``
-   * - ``trunk_west``
-     - at the replay partition's west edge, on the port's row
      - both centre buffers, over the replay partition on M6
    * - ``trunk_centre_north``, ``trunk_centre_south``
      - middle channels, straight north and south of the block centre
      - the pair buffer of their half over a quarter on M7, and one flank of the replay strip
    * - ``trunk_pair_north``, ``trunk_pair_south``
      - centre of each pair channel
-     - the split and the two relays
-   * - ``trunk_relay_*``
-     - halfway along the pair channel to each column
-     - one arm
+     - the split and the two arms
    * - ``trunk_split_*``
      - centre of each pair channel
      - the two quarters' taps and the band's tap (the two-way split)
@@ -337,44 +333,22 @@ Each partition has one tap, a buffer just off the partition edge nearest its clo
 The top's own registers have a tap for each column stretch, each flank and each band, at its centre, and every register joins the tap nearest to it.
 A tap that would get fewer than 16 registers is dropped, since the tree builder may leave so small a clock without a tree.
 The tree builder then runs on the nets of the top's taps, on the nets behind their clock gates and on the other clocks' port nets, and leaves the trunk as it stands.
+While it runs, the column fences are exclusive, which keeps each column's buffers inside it; otherwise they stood at the column's ends and the column trees had 50 to 100 ps of skew.
 
 The taps are matched at their buffers' inputs, because there the arrival does not depend on the tree that later hangs on each tap.
 The placement estimate prices the long trunk nets far from their routes, so the matching runs on a trial global route.
-The latest tap without delay sets the aim, and each earlier tap gets delay cells in front of its buffer (``BUFx12f`` up to ``BUFx2``, then ``HB1xp67`` to ``HB4xp67``) until it lies within 4 ps of the aim or the least cell would overshoot.
-The routes change once the trees of the top's registers are in, so the matching can run again on the final global routes: with ``trunk_rematch`` set, the script matches the standing trunk's taps on the routes in the session, counting the delay cells already in front of each tap, and changes nothing else.
-The nets between trunk buffers get a rule of twice the width and spacing on M6 and M7, and every trunk cell is fixed and kept from repair.
+The latest tap without delay sets the aim, and each earlier tap gets delay cells in front of its buffer (SLVT ``BUFx2``, then ``HB1xp67`` to ``HB4xp67``) until it lies within 4 ps of the aim.
+The trunk nets up to the taps are routed first and kept within 1.2 times their span, so that the later routes keep the delays that the taps were matched on.
+
+Below its tap, each tree of the top's own registers gets a delay chain: a fixed SLVT ``BUFx4`` in front of the tree and delay cells of the same ladder ahead of it.
+The chain brings the mean clock arrival of the tap's registers to the partitions' flops, that is, to the mean over the partitions of their pin's arrival plus their own mean register latency (from each partition's final summary).
+The west column stretches are aimed 15 ps early and the east ones 15 ps late, because the west columns capture the lane inputs, whose hold budget is 30 ps, and the east columns launch the lane outputs, whose hold budget is 0.
+The constraints are read again after this matching, since port delays count from the register nearest the mean arrival.
+The nets between trunk buffers get a rule of twice the width and spacing on M6 and M7, and every trunk cell, and at the top every cell of the trees, is fixed and kept from repair.
 These nets reach no register, so at the top the clock layer range of routing must start at M6 (``set_routing_layers -clock M6-M7``) to keep them on M6 and M7.
-
-On the current placement, with trees on the top's taps and a global route that keeps the clock layers to M6 and M7, the figures are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - target
-     - measured
-   * - spread of the trunk ends at SS, matched on the trial route
-     - 15 ps
-     - 16.4 ps
-   * - the same on the final global route, before and after matching again
-     - 15 ps
-     - 35.1 and 22.0 ps
-   * - the same at FF
-     - 15 ps
-     - 40.5 ps
-   * - latest trunk end at SS
-     -
-     - 460.5 ps
-   * - latest register of the top at SS
-     - 650 ps
-     - 810.7 ps
-
-These rest on the router's parasitics from global routes, not on extraction.
-The trunk alone takes about 460 ps of the 650 ps, and the trees of the column stretches add up to 330 ps, so neither target is met yet.
 
 Tap figures come from ``scripts/report_taps.tcl``, one corner a session, written to ``reports/taps_ss.rpt`` and ``reports/taps_ff.rpt`` of the level.
 A partition's flops are its tap arrival plus the insertion that its timing view gives (``min_clock_tree_path`` and ``max_clock_tree_path`` of its clock pin).
-Until the partitions are routed, their views come from placement and have no tree, so each clock pin carries all its partition's registers (about 3 pF in a quarter), and the arrivals at the partition pins, the insertion and the skew between neighbours are not yet meaningful.
 
 Floorplan check
 ---------------

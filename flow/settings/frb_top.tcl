@@ -70,7 +70,7 @@ set place_density 0.55
 # LANE WIRES
 set lane_pins {u_quarter*/lane_in* u_quarter*/lane_out*}
 set lane_reach 170.0               ;# longest lane wire that one driver keeps within the slew limit
-set lane_layers M6-M7              ;# the top's own layers, over the quarters
+set lane_layers M4-M7              ;# M6 and M7 over the quarters, M4 and M5 at the pin rows
 
 # CLOCK TRUNK
 set trunk_clock core_clk
@@ -102,3 +102,9 @@ set clock_bottom_layer M6
 set clock_skew_limit 30
 set keep_clock_tree 1
 
+
+# ROUTING
+# M7 loses tracks beside the pair channels to the trunk's wide rule and to the via stacks down to
+# the pin rows. With the kit's 0.25 the detailed router still had 1,800 shorts there on M7 after
+# eleven rounds, so the global route keeps more of M6 and M7 free.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.3 M7 0.4}

@@ -32,22 +32,22 @@ endef
 $(BUILD)/%/pnr/1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,1_floorplan,flow/floorplan.tcl)
 
-$(BUILD)/%/pnr/2_io.odb: $(BUILD)/%/pnr/1_floorplan.odb flow/io.tcl flow/pin_plan.tcl
+$(BUILD)/%/pnr/2_io.odb: $(BUILD)/%/pnr/1_floorplan.odb flow/io.tcl flow/pin_plan.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,2_io,flow/io.tcl)
 
-$(BUILD)/%/pnr/3_scan.odb: $(BUILD)/%/pnr/2_io.odb flow/scan.tcl
+$(BUILD)/%/pnr/3_scan.odb: $(BUILD)/%/pnr/2_io.odb flow/scan.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,3_scan,flow/scan.tcl)
 
-$(BUILD)/%/pnr/4_tap.odb: $(BUILD)/%/pnr/3_scan.odb flow/tapcell.tcl
+$(BUILD)/%/pnr/4_tap.odb: $(BUILD)/%/pnr/3_scan.odb flow/tapcell.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,4_tap,flow/tapcell.tcl)
 
-$(BUILD)/%/pnr/5_pdn.odb: $(BUILD)/%/pnr/4_tap.odb flow/power.tcl
+$(BUILD)/%/pnr/5_pdn.odb: $(BUILD)/%/pnr/4_tap.odb flow/power.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,5_pdn,flow/power.tcl)
 
-$(BUILD)/%/pnr/6_global.odb: $(BUILD)/%/pnr/5_pdn.odb flow/global_place.tcl
+$(BUILD)/%/pnr/6_global.odb: $(BUILD)/%/pnr/5_pdn.odb flow/global_place.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,6_global,flow/global_place.tcl)
 
-$(BUILD)/%/pnr/7_placed.odb: $(BUILD)/%/pnr/6_global.odb flow/detail_place.tcl flow/scan_stitch.tcl
+$(BUILD)/%/pnr/7_placed.odb: $(BUILD)/%/pnr/6_global.odb flow/detail_place.tcl flow/scan_stitch.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,7_placed,flow/detail_place.tcl)
 
 $(BUILD)/%/pnr/reports/placed_timing.rpt: $(BUILD)/%/pnr/7_placed.odb scripts/report_placed_timing.tcl

@@ -6,19 +6,19 @@ PYTHON_EXE ?= python3
 .SECONDARY: $(foreach l,$(PNR_LEVELS),$(foreach s,$(ROUTE_STAGES),$(BUILD)/$(l)/pnr/$(s).odb))
 
 # STAGES
-$(BUILD)/%/pnr/8_cts.odb: $(BUILD)/%/pnr/7_placed.odb flow/cts.tcl
+$(BUILD)/%/pnr/8_cts.odb: $(BUILD)/%/pnr/7_placed.odb flow/cts.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,8_cts,flow/cts.tcl)
 
 # The top builds its own trunk down to the partitions' clock pins.
 $(BUILD)/frb_top/pnr/8_cts.odb: flow/clock_trunk.tcl
 
-$(BUILD)/%/pnr/9_groute.odb: $(BUILD)/%/pnr/8_cts.odb flow/global_route.tcl constraints/%_shift.sdc
+$(BUILD)/%/pnr/9_groute.odb: $(BUILD)/%/pnr/8_cts.odb flow/global_route.tcl constraints/%_shift.sdc $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,9_groute,flow/global_route.tcl)
 
-$(BUILD)/%/pnr/10_route.odb: $(BUILD)/%/pnr/9_groute.odb flow/detail_route.tcl
+$(BUILD)/%/pnr/10_route.odb: $(BUILD)/%/pnr/9_groute.odb flow/detail_route.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,10_route,flow/detail_route.tcl)
 
-$(BUILD)/%/pnr/11_final.odb: $(BUILD)/%/pnr/10_route.odb flow/finish.tcl
+$(BUILD)/%/pnr/11_final.odb: $(BUILD)/%/pnr/10_route.odb flow/finish.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,11_final,flow/finish.tcl)
 
 # GDS

@@ -144,11 +144,16 @@ These rows came from building and testing the design, and they are open unless t
    * - S9
      - serious
      - The top's trunk takes about 480 ps to its taps and the partitions' own trees 330 to 440 ps, so insertion reaches 665 ps at the top's registers and about 900 ps at the quarters' flops, against 650 ps. Launch and capture on different taps then differ by up to 174 ps, and hold repair at the top puts in 11,020 cells (11.1% of cell area), which fill the channels.
-     - Open. The partitions' trees need fewer levels (the plan allows about 190 ps above the taps), and the trunk needs fewer and stronger stages.
-     - ``8_cts`` summary of each level, the tap report and the hold-buffer target script
+     - Partly fixed. SLVT tree buffers took the partitions' trees to 275 and 236 ps, a trunk of SLVT ``BUFx24`` without its west buffer and relays reaches the taps in about 335 ps, and the trees of the top's own registers are delayed to the partitions' mean flop latency. The taps are matched at SS, but the trunk's two halves differ by about 30 ps at FF, and the top still needs 13.8% of its cell area in hold cells after the repairs on the global routes.
+     - ``8_cts`` summary of each level, the tap report and the target scripts
    * - S10
      - serious
      - Bench run ``core_reset`` fails on the quarter's final netlist from every start, with a ring report that matches no logged request, while it passes on the synthesized netlist and sign-off proves the final netlist equal to the RTL.
      - Fixed in the testbench. The design was right: a release refused while CORE_RESET_SEEN is set leaves the ring's read pointer where it was, so the handler read the same entry again after its recovery, and the handler model dropped its record of that report while the reference model kept the refused release. The handler now keeps a report read after the reset began, and the reference model undoes a refused release. The final netlist differs only in that it draws the random stimulus one word apart, which is why the synthesized netlist passed. The RTL bench showed the same miss with seed 22, and core_reset passes with seeds 1 to 60 after the fix.
      - sign-off ``gatesim`` on the quarter (22 of 22 after the fix)
+   * - S11
+     - serious
+     - The core reset leaves ``u_reset_pipe`` as one register and reaches about 4,000 synchronous resets in the top's columns, up to 640 um apart. On the top's global routes the path runs through about 20 repair buffers and misses setup by 109 ps.
+     - Open. A reset stage in each column stretch, fed from the reset pipeline, would bound the fan-out by place. That is an RTL change, so the RTL is not frozen.
+     - top global-route timing report (``9_groute.rpt``)
 

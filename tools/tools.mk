@@ -19,7 +19,9 @@ $(BUILD)/lanes16/%/synth.v: tools/synth.tcl $(SYNTH_RTL) constraints/%.sdc
 	$(call synth_level,$*,$(BUILD)/lanes16/$*,FRB_LANES_16)
 
 # LAYOUT
+# The layout scripts reach the router's own commands through the procedures of PNR_HOOKS.
 PNR := laypnr -no_init -no_splash -exit
+PNR_HOOKS := tools/layout_hooks.tcl
 
 # SIMULATION
 SIM := poppy

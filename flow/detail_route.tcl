@@ -57,10 +57,8 @@ if {$violations > 0} {
 # drove four hold-buffer flops at 0.42 ns against the 0.32 ns limit. Each round repairs slew,
 # capacitance, setup and hold on the extraction, routes the touched nets again and keeps the
 # round only if it gains.
-repair_routed_timing \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -setup_margin 0 -hold_margin $hold_margin \
-  -route_args [list -output_drc $drc_report -bottom_routing_layer $signal_bottom_layer -top_routing_layer $top_layer]
+repair_on_routes $platform/rcx_patterns.rules $hold_margin \
+  [list -output_drc $drc_report -bottom_routing_layer $signal_bottom_layer -top_routing_layer $top_layer]
 set violations [route_violations $drc_report]
 puts "ROUTE after repair: $violations router DRC violations"
 if {$violations > 0} {

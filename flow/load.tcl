@@ -7,6 +7,11 @@ source flow/settings/$level.tcl
 file mkdir $results $results/reports
 set_thread_count $::env(THREADS)
 
+# The router's own commands, which some steps need, come as procedures from the tool's folder.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # VIEWS OF THE PARTITIONS
 set block_lefs {}
 set block_libs {}
@@ -221,7 +226,7 @@ proc keep_lanes {keep} {
   set nets [get_nets [lane_nets]]
   if {$keep} {
     set_dont_touch $nets
-    set_net_routing -layers $lane_layers $nets
+    route_on_layers $lane_layers $nets
   } else {
     unset_dont_touch $nets
   }
@@ -252,7 +257,7 @@ proc keep_trunk_routes {} {
       lappend ys [$box yMin] [$box yMax]
     }
     set span [micron [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    set_net_routing -max_length [expr {1.2 * $span + 20.0}] [get_nets [$net getName]]
+    route_within [expr {1.2 * $span + 20.0}] [get_nets [$net getName]]
     incr count
   }
   return $count

@@ -123,7 +123,7 @@ The synthesis script now gives the estimate no tree depth at the ports, and the 
 Checks
 ------
 
-* ``eqcheck`` proved each synthesized netlist equal to its RTL (quarter, replay partition and top).
+* The equivalence checker proved each synthesized netlist equal to its RTL (quarter, replay partition and top).
 * The early sign-off run on each synthesized netlist passed lock, sdc, constrained and exceptions at all three levels. At the top it could not yet judge the paths into the partitions, which have no Liberty, nor whether the ring level's exception matches a path.
 
 Not checked, or failed

@@ -9,8 +9,12 @@ foreach file [concat [kit_liberty $corner] $sram_libs] {
 }
 read_db $results/11_final.odb
 
+# Each corner's session writes its own copy, since the three run side by side: with one shared
+# file a session read it while another was writing it, and the replay partition's fast view came
+# out with no clock and no arcs.
+set view_sdc $results/${level}_view_[string tolower $corner].sdc
 set source [open $::env(SDC)]
-set constraints [open $results/${level}_view.sdc w]
+set constraints [open $view_sdc w]
 foreach line [split [read $source] "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     puts $constraints $line
@@ -19,7 +23,7 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $constraints
 set ::clock_tree_built 1
-read_sdc $results/${level}_view.sdc
+read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
 # The extraction rules hold a single model, so every corner's view takes the same parasitics.

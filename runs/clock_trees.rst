@@ -122,6 +122,9 @@ The worst setup path on the global routes runs from the core reset register to t
 The target scripts on the top's global-route database read 13.8% hold cells, 69 ps of tap spread and 768 ps of insertion at the latest register, both on placement estimates, and the tap report gives 124 to 211 ps between the latest flop of one partition and the earliest of its neighbour.
 The taps are matched at SS; at FF the trunk's north and south halves differ by about 30 ps, because they hold different shares of wire and cell delay, and hold repair pays for that at the lane ports.
 
+The replay partition's fast view used by these top runs had no clock and no arcs: the three corner sessions that write the views shared one constraints file, and one rewrote it while another read it.
+The top's hold repair and the FF columns of its tap report therefore saw no hold checks at the replay partition's inputs and no clock insertion inside it at FF. Each session now writes its own copy; the top was not run again on fixed views.
+
 Not done
 --------
 

@@ -3,20 +3,30 @@ SYNTH := gatesyn
 SYNTH_THREADS ?= 4
 SYNTH_RTL := $(wildcard rtl/*.sv)
 
-# Level $(1) into folder $(2), with the defines $(3); on failure show the log's end.
+# Level $(1) into folder $(2), with the defines $(3); on failure show the log's end. A netlist
+# that comes out the same as the one before keeps its date, so that an RTL change in one level
+# does not send the others through layout again; synth.stamp records the run.
 define synth_level
 	@mkdir -p $(2)/synth
 	@echo "synthesis $(1): $(2)/synth.v"
+	@if [ -f $(2)/synth.v ]; then cp -p $(2)/synth.v $(2)/synth/previous.v; else rm -f $(2)/synth/previous.v; fi
 	@SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) --run-record $(2)/synth/run.json tools/synth.tcl $(1) $(2) $(3) \
 	  > $(2)/synth/synth.log 2>&1 || { tail -n 30 $(2)/synth/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(2)/synth/synth.log
+	@if [ -f $(2)/synth/previous.v ] && cmp -s $(2)/synth.v $(2)/synth/previous.v; then \
+	  touch -r $(2)/synth/previous.v $(2)/synth.v; echo "synthesis $(1): netlist unchanged"; fi
+	@rm -f $(2)/synth/previous.v
+	@touch $(2)/synth.stamp
 endef
 
-$(BUILD)/%/synth.v: tools/synth.tcl $(SYNTH_RTL) constraints/%.sdc
+$(BUILD)/%/synth.stamp: tools/synth.tcl $(SYNTH_RTL) constraints/%.sdc
 	$(call synth_level,$*,$(BUILD)/$*)
 
-$(BUILD)/lanes16/%/synth.v: tools/synth.tcl $(SYNTH_RTL) constraints/%.sdc
+$(BUILD)/lanes16/%/synth.stamp: tools/synth.tcl $(SYNTH_RTL) constraints/%.sdc
 	$(call synth_level,$*,$(BUILD)/lanes16/$*,FRB_LANES_16)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp ;
+.PRECIOUS: $(BUILD)/%/synth.stamp $(BUILD)/lanes16/%/synth.stamp
 
 # LAYOUT
 # The layout scripts reach the router's own commands through the procedures of PNR_HOOKS.
@@ -43,7 +53,7 @@ comma := ,
 equiv_clocks = $(if $(filter frb_top,$(1)),'core_clk'$(comma) 'fabric_clk','core_clk')
 equiv_rules = $(if $(filter frb_top,$(1)),control_rule: off)
 
-$(BUILD)/%/equiv/pass: $(BUILD)/%/synth.v
+$(BUILD)/%/equiv/pass: $(BUILD)/%/synth.v $(BUILD)/%/synth.stamp
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@echo "equivalence $*: synth.v against the RTL"
 	@$(SYNTH) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(call equiv_boxes,$*) \

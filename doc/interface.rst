@@ -346,7 +346,7 @@ Both clocks run during either reset.
 Core reset alone:
 
 * Every log entry, list, park bit, slot, report and counter is cleared. The ring is empty.
-* ``west_slot_req`` is high from the second cycle of the reset. ``east_valid``, ``south_park_valid`` and ``south_release_valid`` are 0, and ``east_replay``, ``east_header`` and ``east_lane`` are 0, from the third cycle of the reset on, because the outputs' registers take the reset through the top's reset register. A request accepted before the reset may still leave in the first two cycles of the reset. Requests presented during the reset are not accepted.
+* ``west_slot_req`` is high from the second cycle of the reset. ``east_valid``, ``south_park_valid`` and ``south_release_valid`` are 0, and ``east_replay``, ``east_header`` and ``east_lane`` are 0, from the third cycle of the reset on, because the outputs' registers take the reset one register behind the pin: the top's reset register, or, for the east column, one of its copies, one beside each column stretch. A request accepted before the reset may still leave in the first two cycles of the reset. Requests presented during the reset are not accepted.
 * A request presented in the first cycle with ``core_rst_n`` high is accepted and leaves in cycle t+6.
 * The fabric side sets FLAGS.CORE_RESET_SEEN. While it is set, every RELEASE_SLOT, RELEASE_WAVE and RING_POINTERS write ends in an ERROR response and has no effect, so a read pointer kept from before the reset can't skip the first report after it. A write of 1 clears it once the core domain is out of reset.
 * An access to a core register that is waiting when the core reset reaches the fabric domain, or that starts during it, ends in an ERROR response. The command may have been carried out just before the reset, whose effect the reset then clears. No command is carried out twice, and none is carried out after the reset that was issued before it.

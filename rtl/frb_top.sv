@@ -441,7 +441,7 @@ module frb_top
   // EAST COLUMN
   frb_east_column u_east_column (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .core_rst_n  (core_rst_n),
     .out_valid   (out_valid),
     .out_replay  (out_replay),
     .out_header  (out_header),

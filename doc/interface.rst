@@ -355,7 +355,8 @@ Core reset alone:
 
 Fabric reset alone:
 
-* The AHB-Lite slave, CONTROL, RELEASE_MASK, RING_DATA_HI and FLAGS are cleared. ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is 0 during the reset, and no transfer is accepted.
+* The AHB-Lite slave, CONTROL, RELEASE_MASK, RING_DATA_HI and FLAGS are cleared. CONTROL clears one fabric cycle after ``fabric_rst_n`` is first sampled low, so ``irq_fault`` may stay high for that first cycle of the reset and is 0 from the second.
+* A handler whose release by wave is split over two writes must write RELEASE_MASK again if a fabric reset comes between them, since the reset clears it and RELEASE_WAVE then releases nothing. ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is 0 during the reset, and no transfer is accepted.
 * A command whose request has been raised to the core domain is carried out once, and the handshake finishes it after the reset. An access whose request was not yet raised is dropped. The core domain keeps all its state.
 * The first core register access after the reset waits until that handshake has finished.
 * An address phase in the first cycle with ``fabric_rst_n`` high is accepted.

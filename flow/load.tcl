@@ -4,6 +4,10 @@ set results $::env(RESULTS)
 set build $::env(BUILD)
 source flow/settings/kit.tcl
 source flow/settings/$level.tcl
+# A trial run may name a file of its own whose settings take the place of the level's.
+if {[info exists ::env(SETTINGS_TRIAL)]} {
+  source $::env(SETTINGS_TRIAL)
+}
 file mkdir $results $results/reports
 set_thread_count $::env(THREADS)
 

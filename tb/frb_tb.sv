@@ -186,11 +186,14 @@ module frb_tb;
   );
 
   // OTHER OUTPUTS
-  // The interrupt must be low a cycle after IRQ_ENABLE has gone to 0, and in a fabric reset.
+  // The interrupt must be low a cycle after IRQ_ENABLE has gone to 0, and in a fabric reset. The fabric registers
+  // take the reset one register behind the pin, so IRQ_ENABLE is cleared a cycle after fabric_rst_n falls.
   logic [2:0] enable_history = '0;
+  logic fabric_rst_n_previous = 1'b0;
 
   always @(posedge fabric_clk) begin
-    enable_history <= {enable_history[1:0], frb_ref_registers::control & fabric_rst_n};
+    fabric_rst_n_previous <= fabric_rst_n;
+    enable_history <= {enable_history[1:0], frb_ref_registers::control & fabric_rst_n_previous};
     if (fabric_cycle >= u_handler.u_master.judge_from) begin
       if ($isunknown(irq_fault)) begin
         frb_ref_model::fail($sformatf("fabric cycle %0d: irq_fault is unknown", fabric_cycle));

@@ -182,6 +182,8 @@ module frb_tb_handler
   endtask
 
   task automatic release_wave(input logic [5:0] wave, input logic [31:0] mask, output bit ok);
+    int resets_before;
+    resets_before = reset_count;
     if ($urandom_range(1)) begin
       write_pair(REG_RELEASE_MASK, mask, REG_RELEASE_WAVE, {26'd0, wave}, ok);
     end else begin
@@ -189,6 +191,11 @@ module frb_tb_handler
       if (ok) begin
         write_reg(REG_RELEASE_WAVE, {26'd0, wave}, ok);
       end
+    end
+
+    // a fabric reset between the two writes clears RELEASE_MASK, so the release is repeated
+    if (reset_count != resets_before) begin
+      ok = 1'b0;
     end
   endtask
 

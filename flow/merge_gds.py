@@ -82,7 +82,10 @@ def main():
     for name in sorted(pending):
         print(f"left empty: {name}")
 
-    layout.write(args.output)
+    # No timestamps, so that a rebuild of the same layout gives the same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
     print(f"wrote {args.output} with top cell {top.name}")
     return 0
 

@@ -45,6 +45,68 @@ foreach bterm [$block getBTerms] {
 puts "INPUTS $buffered ports given a buffer"
 
 # SCAN ENABLE
+# Each fence's enable pins get a buffer of their own inside the fence, so that repair builds
+# each column stretch's tree beside its registers. Left as one net, the tree took 2,700 buffers,
+# half of them in the pair channels.
+if {$enable_buffer ne ""} {
+  set enable_net [[$block findBTerm $scan_enable_port] getNet]
+  set fenced [dict create]
+  set tree {}
+  set front [list $enable_net]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend tree $inst
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[$inst getGroup] ne "NULL"} {
+          dict lappend fenced [[$inst getGroup] getName] $iterm
+        }
+      }
+    }
+    set front $next
+  }
+  dict for {name iterms} $fenced {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $enable_buffer] enable_buffer_$name]
+    set net [odb::dbNet_create $block enable_net_$name]
+    [$buffer findITerm A] connect $enable_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    [$block findGroup $name] addInst $buffer
+  }
+
+  # The old tree's buffers that are left without loads go.
+  set removed 0
+  foreach inst [lreverse $tree] {
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]] == 0 && [llength [lmap iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {set iterm} else continue
+    }]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "ENABLE [dict size $fenced] fences given an enable buffer, $removed buffers of the old tree removed"
+}
+
 # The functional SDC holds scan_en at 0, so repair would leave its fan-out too slow for shift.
 # The case is lifted while the design is repaired.
 unset_case_analysis [get_ports $scan_enable_port]

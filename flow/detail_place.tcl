@@ -107,6 +107,34 @@ if {[llength $partitions] > 0} {
   detailed_placement
 }
 
+# RESET COPIES
+# The reset of each column stretch reaches up to 960 registers through a tree of inverters that
+# synthesis built without places. The tree is taken out, and the loads are shared out among
+# buffers standing among them before repair builds the rest.
+set spread 0
+set copies {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach pattern $spread_registers {
+    if {[string match $pattern [$inst getName]]} {
+      lappend copies $inst
+    }
+  }
+}
+foreach inst $copies {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach net [gather_loads $output] {
+      incr spread [spread_loads $net $spread_buffer $spread_size reset_buffer]
+    }
+  }
+}
+if {$spread > 0} {
+  puts "RESETS $spread buffers share out the reset copies' loads"
+  detailed_placement
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

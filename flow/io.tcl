@@ -138,6 +138,43 @@ if {[llength $partitions] > 0} {
       puts [format "FENCE %s column beside %-10s %.2f to %.2f um, %d registers and %d buffers" $side $name $low $high $registers $buffers]
     }
   }
+
+  # RESET COPIES
+  # A register whose loads, through at most one inverter, all lie in one fence joins it, so that a
+  # column stretch's reset copy stands among the registers that it resets.
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set groups {}
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set other [$load getInst]
+        set onward [list $other]
+        if {[string match INV* [[$other getMaster] getName]]} {
+          set onward [lmap next [[[$other findITerm Y] getNet] getITerms] {
+            if {[$next isInputSignal]} {$next getInst} else continue
+          }]
+        }
+        foreach cell $onward {
+          lappend groups [$cell getGroup]
+          incr loads
+        }
+      }
+    }
+    set groups [lsort -unique $groups]
+    if {$loads >= 16 && [llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+      [lindex $groups 0] addInst $inst
+      puts "FENCE [$inst getName] joins [[lindex $groups 0] getName] with its $loads loads"
+    }
+  }
 }
 
 # REGROUPING LINK

@@ -161,7 +161,9 @@ proc clock_arrival {clock pin corner} {
 proc join_fences {} {
   # The legaliser keeps cells that belong to no group out of a fence, so a clock buffer or a hold
   # cell whose loads all lie in one fence joins that fence's group, chains of hold cells included.
-  # Repeaters stay out, or a lane wire's whole chain would be drawn into the column.
+  # Any other buffer joins if it stands within fence_reach of the fence. The lane wires' repeaters
+  # and drivers are kept out, or a lane wire's whole chain would be drawn into the column.
+  global fence_reach
   set block [ord::get_db_block]
   set joined 0
   if {[llength [$block getGroups]] == 0} {
@@ -180,7 +182,8 @@ proc join_fences {} {
       if {[llength [[$output getNet] getBTerms]] > 0 && ![string match hold* [$inst getName]]} {
         continue
       }
-      if {[[$output getNet] getSigType] ne "CLOCK" && ![string match hold* [$inst getName]]} {
+      set near_only [expr {[[$output getNet] getSigType] ne "CLOCK" && ![string match hold* [$inst getName]]}]
+      if {$near_only && ($fence_reach <= 0 || [$inst isDoNotTouch] || [[$output getNet] isDoNotTouch])} {
         continue
       }
       set groups [lsort -unique [lmap iterm [[$output getNet] getITerms] {
@@ -196,6 +199,21 @@ proc join_fences {} {
           if {$other eq $inst || ([string match hold* [$other getName]] && [$other getGroup] eq "NULL")} continue
           $other getGroup
         }]]
+      }
+      # Other buffers join only from beside the fence, so that a repeater halfway along a long wire
+      # stays where it is.
+      if {$near_only && [llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+        lassign [$inst getLocation] x y
+        set near 0
+        foreach box [[[lindex $groups 0] getRegion] getBoundaries] {
+          set reach [expr {round($fence_reach * [$block getDbUnitsPerMicron])}]
+          if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+            set near 1
+          }
+        }
+        if {!$near} {
+          continue
+        }
       }
       if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
         [lindex $groups 0] addInst $inst
@@ -222,17 +240,44 @@ proc lane_nets {} {
 }
 
 proc keep_lanes {keep} {
-  # Repair leaves the lane wires whole, on the layers of lane_layers, except to pad hold.
-  global partitions lane_layers
+  # Repair leaves the lane wires whole, on the layers of lane_layers, except to pad hold. Wires
+  # whose pins lie further apart than long_lane_span keep to long_lane_layers.
+  global partitions lane_layers long_lane_layers long_lane_span
   if {[llength $partitions] == 0} {
     return
   }
-  set nets [get_nets [lane_nets]]
-  if {$keep} {
-    set_dont_touch $nets
-    route_on_layers $lane_layers $nets
-  } else {
+  set names [lane_nets]
+  set nets [get_nets $names]
+  if {!$keep} {
     unset_dont_touch $nets
+    return
+  }
+  set_dont_touch $nets
+  set block [ord::get_db_block]
+  set short {}
+  set long {}
+  foreach name $names {
+    set xs {}
+    set ys {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set span [micron [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$long_lane_layers ne "" && $span > $long_lane_span} {
+      lappend long $name
+      # Detours around crowded places had taken some of them to twice their span.
+      route_within [expr {1.2 * $span + 20.0}] [get_nets $name]
+    } else {
+      lappend short $name
+    }
+  }
+  if {[llength $short] > 0} {
+    route_on_layers $lane_layers [get_nets $short]
+  }
+  if {[llength $long] > 0} {
+    route_on_layers $long_lane_layers [get_nets $long]
   }
 }
 
@@ -273,4 +318,102 @@ proc micron {value} {
 
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
+}
+
+proc spread_loads {net cell size prefix} {
+  # The net's loads, taken in order of height, are shared out among buffers of cell, each with up
+  # to size loads and placed at its loads' centre, in their fence if they have one. Repair left to
+  # itself chained a column's loads through a dozen buffers.
+  set block [ord::get_db_block]
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    list [lindex [[$iterm getInst] getLocation] 1] $iterm
+  }]
+  set loads [lsort -integer -index 0 $loads]
+  set count [expr {int(ceil([llength $loads] / double($size)))}]
+  if {$count < 2} {
+    return 0
+  }
+  set share [expr {int(ceil([llength $loads] / double($count)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set part [lrange $loads [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
+    set x 0
+    set y 0
+    set groups {}
+    foreach load $part {
+      set inst [[lindex $load 1] getInst]
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+      lappend groups [$inst getGroup]
+    }
+    set name ${prefix}_[$net getId]_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach load $part {
+      [lindex $load 1] disconnect
+      [lindex $load 1] connect $branch
+    }
+    $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+    $buffer setPlacementStatus PLACED
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+      [lindex $groups 0] addInst $buffer
+    }
+  }
+  return $count
+}
+
+proc gather_loads {output} {
+  # Takes the buffers and inverters that synthesis put behind the output iterm out, and hangs
+  # their loads on the output's net or, for loads behind an odd number of inverters, on the first
+  # inverter. Returns the nets that now hold the loads.
+  set block [ord::get_db_block]
+  set roots [dict create 0 [$output getNet]]
+  set tree {}
+  set leaves {}
+  set front [list [$output getNet] 0]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach {net parity} $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(INV|BUF)} $master] && ![$inst isDoNotTouch]} {
+          set onward [expr {$parity ^ [string match INV* $master]}]
+          if {$onward == 1 && ![dict exists $roots 1] && $net eq [$output getNet]} {
+            dict set roots 1 [[$inst findITerm Y] getNet]
+          } else {
+            lappend tree $inst
+          }
+          lappend next [[$inst findITerm Y] getNet] $onward
+        } else {
+          lappend leaves $iterm $parity
+        }
+      }
+    }
+    set front $next
+  }
+  foreach {iterm parity} $leaves {
+    if {![dict exists $roots $parity]} {
+      error "gather_loads: no net of parity $parity behind [[$output getInst] getName]"
+    }
+    if {[$iterm getNet] ne [dict get $roots $parity]} {
+      $iterm disconnect
+      $iterm connect [dict get $roots $parity]
+    }
+  }
+  foreach inst [lreverse $tree] {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  return [dict values $roots]
 }

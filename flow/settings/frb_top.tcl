@@ -71,6 +71,8 @@ set place_density 0.55
 set lane_pins {u_quarter*/lane_in* u_quarter*/lane_out*}
 set lane_reach 170.0               ;# longest lane wire that one driver keeps within the slew limit
 set lane_layers M4-M7              ;# M6 and M7 over the quarters, M4 and M5 at the pin rows
+set long_lane_layers ""
+set long_lane_span 170.0
 
 # CLOCK TRUNK
 set trunk_clock core_clk

@@ -74,6 +74,11 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set sram_clock_buffer BUFx4_ASAP7_75t_R
 set clock_skew_limit 60            ;# ps, within a partition
 set keep_clock_tree 0
+set fence_reach 0                  ;# um; repair buffers this near a fence join it (0: only clock and hold cells join)
+set spread_registers {}             ;# registers whose wide fan-out is shared out among buffers before repair
+set spread_buffer BUFx12f_ASAP7_75t_R
+set spread_size 120
+set enable_buffer ""               ;# gives the scan enable's loads in each fence a buffer of this cell
 set setup_margin 10                ;# ps, for the wires still to come
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so the block keeps 10 ps.
 set hold_margin 10

@@ -57,6 +57,13 @@ if {$violations > 0} {
 # drove four hold-buffer flops at 0.42 ns against the 0.32 ns limit. Each round repairs slew,
 # capacitance, setup and hold on the extraction, routes the touched nets again and keeps the
 # round only if it gains.
+# Here the lane wires, their drivers and their repeaters are open to it: on the routes a few of
+# them are the only places where a limit is missed.
+keep_lanes 0
+set lane_cells [get_cells -quiet {drive_buffer* lane_repeater*}]
+if {[llength $lane_cells] > 0} {
+  unset_dont_touch $lane_cells
+}
 repair_on_routes $platform/rcx_patterns.rules $hold_margin \
   [list -output_drc $drc_report -bottom_routing_layer $signal_bottom_layer -top_routing_layer $top_layer]
 set violations [route_violations $drc_report]

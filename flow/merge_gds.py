@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--gds", action="append", required=True)
     parser.add_argument("--empty", default="^$", help="cells that may stay without a layout")
+    parser.add_argument("--block", action="append", default=[], help="a hardened block placed in the DEF")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -73,6 +74,19 @@ def main():
                 copy_cell(layout, layout.cell(source.name), source_layout, source, pending)
                 pending.discard(source.name)
         print(f"{path}: {len(pending)} cells still without a layout")
+
+    # MIRRORED BLOCKS
+    # The DEF reader puts a block placed FS with its origin at the DEF location instead of its lower
+    # left corner, which drops the copy by its own height. Each block instance is moved so that its
+    # lower left corner, with the block's real layout, lies at the DEF location again.
+    for instance in list(top.each_inst()):
+        if layout.cell(instance.cell_index).name not in args.block:
+            continue
+        location = instance.trans.disp
+        corner = instance.bbox().p1
+        if corner != location:
+            instance.transform(db.Trans(location - corner))
+            print(f"moved {layout.cell(instance.cell_index).name} at {location} by {location - corner}")
 
     allowed = re.compile(args.empty)
     missing = sorted(name for name in pending if not allowed.search(name))

@@ -1,7 +1,7 @@
 # CLOCK TREE, ROUTING AND HAND-OFF
 # The stages after placement follow the pattern of flow/flow.mk, one database each.
 
-ROUTE_STAGES := 8_cts 9_groute 10_route 11_final
+ROUTE_STAGES := 8_cts 9_groute 10_route 10_eco 11_final
 PYTHON_EXE ?= python3
 .SECONDARY: $(foreach l,$(PNR_LEVELS),$(foreach s,$(ROUTE_STAGES),$(BUILD)/$(l)/pnr/$(s).odb))
 
@@ -18,7 +18,11 @@ $(BUILD)/%/pnr/9_groute.odb: $(BUILD)/%/pnr/8_cts.odb flow/global_route.tcl cons
 $(BUILD)/%/pnr/10_route.odb: $(BUILD)/%/pnr/9_groute.odb flow/detail_route.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,10_route,flow/detail_route.tcl)
 
-$(BUILD)/%/pnr/11_final.odb: $(BUILD)/%/pnr/10_route.odb flow/finish.tcl $$(call pnr_common,$$*)
+# The ECO mends on the routed database what the route stage's own repair leaves.
+$(BUILD)/%/pnr/10_eco.odb: $(BUILD)/%/pnr/10_route.odb flow/eco_route.tcl $$(call pnr_common,$$*)
+	$(call pnr_stage,$*,10_eco,flow/eco_route.tcl)
+
+$(BUILD)/%/pnr/11_final.odb: $(BUILD)/%/pnr/10_eco.odb flow/finish.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,11_final,flow/finish.tcl)
 
 # GDS
@@ -35,6 +39,7 @@ $(BUILD)/%/pnr/final.gds: $(BUILD)/%/pnr/11_final.odb flow/merge_gds.py \
 	@echo "layout $*: final.gds"
 	@$(PYTHON_EXE) flow/merge_gds.py --def $(call pnr_results,$*)/final.def \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --empty '^fakeram' --output $@ \
+	  $(foreach p,$(call merge_blocks,$*),--block $(p)) \
 	  $(foreach f,$(MERGE_LEFS) $(foreach p,$(call merge_blocks,$*),$(BUILD)/$(p)/pnr/$(p).lef),--lef $(f)) \
 	  $(foreach f,$(foreach p,$(call merge_blocks,$*),$(BUILD)/$(p)/pnr/final.gds) $(MERGE_GDS),--gds $(f)) \
 	  > $(call pnr_results,$*)/logs/merge_gds.log 2>&1 || { tail -n 30 $(call pnr_results,$*)/logs/merge_gds.log; exit 1; }
@@ -44,5 +49,4 @@ $(BUILD)/%/pnr/final.gds: $(BUILD)/%/pnr/11_final.odb flow/merge_gds.py \
 
 $(foreach l,$(PNR_LEVELS),cts-$(l)): cts-%: $(BUILD)/%/pnr/8_cts.odb
 $(foreach l,$(PNR_LEVELS),route-$(l)): route-%: $(BUILD)/%/pnr/10_route.odb
-$(foreach l,$(PNR_LEVELS),final-$(l)): final-%: $(BUILD)/%/pnr/final.gds \
-  $$(if $$(filter $$*,$(PNR_PARTITIONS)),$(BUILD)/$$*/pnr/views.done)
+$(foreach l,$(PNR_LEVELS),final-$(l)): final-%: $(BUILD)/%/pnr/final.gds $(BUILD)/%/pnr/views.done

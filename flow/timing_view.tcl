@@ -4,7 +4,11 @@ source flow/load.tcl
 # One corner a session: with several corners loaded, the fast view takes the slow clock-to-output.
 # The port driver is left out, since the timing model would count it into every arc.
 set corner $::env(CORNER)
-foreach file [concat [kit_liberty $corner] $sram_libs] {
+set files [concat [kit_liberty $corner] $sram_libs]
+foreach partition $partitions {
+  lappend files $build/$partition/pnr/${partition}_[string tolower $corner].lib
+}
+foreach file $files {
   read_liberty $file
 }
 read_db $results/11_final.odb

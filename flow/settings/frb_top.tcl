@@ -64,15 +64,24 @@ set upper_cut_pitch 0.114
 
 # PLACEMENT
 set place_timing_driven 1
-set drive_buffer BUFx12f_ASAP7_75t_R       ;# a lane wire of up to 170 um within the 320 ps slew limit
+set drive_buffer BUFx12f_ASAP7_75t_R       ;# drives each wire from a column into a partition
 set place_density 0.55
+# Repair buffers within this many um of a fence join it, so that the trees of the enable and the
+# resets stand in the columns rather than in the pair channels.
+set fence_reach 20.0
+# The east column's reset copies each reach 960 registers.
+set spread_registers {u_east_column.lane_reset_n_q* u_east_column.header_reset_n_q*}
 
 # LANE WIRES
 set lane_pins {u_quarter*/lane_in* u_quarter*/lane_out*}
-set lane_reach 170.0               ;# longest lane wire that one driver keeps within the slew limit
+set lane_reach 220.0               ;# longest lane wire without a repeater (routed slew up to about 300 ps at SS)
 set lane_layers M4-M7              ;# M6 and M7 over the quarters, M4 and M5 at the pin rows
-set long_lane_layers ""
+# Long lane wires kept off M4: routed there along the pin rows, wires of 250 um reached 500 ps of slew.
+set long_lane_layers M5-M7
 set long_lane_span 170.0
+
+# SCAN ENABLE
+set enable_buffer BUFx12f_ASAP7_75t_R
 
 # CLOCK TRUNK
 set trunk_clock core_clk

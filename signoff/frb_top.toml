@@ -129,14 +129,8 @@ from = ["u_reset_pipe.core_reset_n_q"]
 reason = "fabric copy of the core reset, which ends core-side accesses in an error response"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["u_reset_pipe.core_reset_n_q"]
-reason = "in shift the synchroniser flops take their scan inputs on the fabric chain, so the core reset copy is not sampled"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["ring_nonempty"]
+from = ["u_replay.ring_nonempty"]
 reason = "ring level from the replay partition, synchronised for the interrupt"
 
 # SCAN
@@ -205,3 +199,9 @@ sources.VSS = [
   ["M9", 27.864, 577.2], ["M9", 27.864, 583.2], ["M9", 27.864, 589.2], ["M9", 114.264, 577.2], ["M9", 114.264, 583.2], ["M9", 114.264, 589.2], ["M9", 200.664, 577.2], ["M9", 200.664, 583.2], ["M9", 200.664, 589.2],
   ["M9", 71.064, 620.4], ["M9", 71.064, 626.4], ["M9", 71.064, 632.4], ["M9", 157.464, 620.4], ["M9", 157.464, 626.4], ["M9", 157.464, 632.4], ["M9", 243.864, 620.4], ["M9", 243.864, 626.4], ["M9", 243.864, 632.4],
 ]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "the slave decodes a 64-word register window from haddr[7:2], takes htrans[1] alone for NONSEQ and SEQ, and ignores size, burst, protection and lock (interface, AHB-Lite slave)"

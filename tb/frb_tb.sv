@@ -472,6 +472,37 @@ module frb_tb;
     end
   endtask
 
+  // The first cycle from the given one on in which west_slot_req is high.
+  task automatic first_slot_request(int from, output int found);
+    found = from;
+    forever begin
+      while (u_scoreboard.cycle < found) begin
+        @(posedge core_clk);
+      end
+      if (u_scoreboard.total_slot_request[found] != u_scoreboard.total_slot_request[found - 1]) begin
+        return;
+      end
+      found++;
+    end
+  endtask
+
+  // The wave logs a fault and a one-line follower, and the handler releases it. Returns the cycle of the first slot
+  // request after the release write.
+  task automatic park_and_release(logic [5:0] wave, logic [PAGE_BITS-1:0] mapped, output int marker);
+    int id;
+    int count;
+    logic [PAGE_BITS-1:0] page;
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    count = frb_ref_model::releases.size();
+    send(fault_request(wave, page), id);
+    send(request_of(wave, random_access(), random_mask(), lanes_one_line(mapped)), id);
+    while (frb_ref_model::releases.size() == count) begin
+      @(posedge core_clk);
+    end
+    first_slot_request(frb_ref_model::cycle_of(frb_ref_model::releases[count].accept_ns), marker);
+  endtask
+
   // Presents a request lead core cycles before the core-side write access starts, and resolves the request's page
   // once it has been presented. A sweep over lead moves the write's core cycle across the request's look-up.
   task automatic race_write(west_t request, int lead, logic [7:0] offset, logic [31:0] data,
@@ -1049,11 +1080,9 @@ module frb_tb;
     int id;
     int trial;
     int release_cycle;
-    int accept_cycle;
-    int wanted;
-    int target;
-    int delay;
-    int count;
+    int marker;
+    int lead;
+    int first;
     int offset;
     bit covered [-6:8];
     bit complete;
@@ -1082,44 +1111,31 @@ module frb_tb;
     end
     wait_released(6'd7, 0, 6000);
 
-    // followers aimed at the cycles around the release, from the delay seen between release write and pulse
-    background_percent = 40;
+    // followers planned in every cycle from 5 before to 6 after the release pulse
+    // The wave logs two one-line requests and every free slot is filled, so the replay runs in the slots that the
+    // block asks for, and the pulse comes a fixed number of cycles after the first slot request that follows the
+    // release write. The first trial measures that lead and the next plans its followers from it.
+    background_percent = 100;
     u_handler.policy = u_handler.POLICY_SLOT;
-    delay = 1 << 20;
+    lead = -1;
     complete = 1'b0;
-    for (trial = 0; trial < 60 && !complete; trial++) begin
-      page = fresh_page();
-      unmap_page(page, 1'b1);
+    for (trial = 0; trial < 6 && !complete; trial++) begin
       release_cycle = frb_ref_model::last_release_cycle[8];
-      count = frb_ref_model::releases.size();
-      send(fault_request(6'd8, page), id);
-      send(follower(6'd8), id);
-      while (frb_ref_model::releases.size() == count) begin
-        @(posedge core_clk);
-      end
-      accept_cycle = frb_ref_model::cycle_of(frb_ref_model::releases[count].accept_ns);
-      wanted = -1;
-      for (offset = -1; offset >= -5; offset--) begin
-        if (!covered[offset]) begin
-          wanted = offset;
+      park_and_release(6'd8, mapped_pool[trial], marker);
+      if (lead >= 0) begin
+        first = -5;
+        while (first < 6 && covered[first]) begin
+          first++;
         end
-      end
-      target = accept_cycle + ((delay < (1 << 20)) ? delay + wanted + $urandom_range(0, 2) - 1 : 40);
-      if (target > core_cycle + 2) begin
-        core_wait(target - core_cycle - 2);
-      end
-      send(follower(6'd8), id);
-      for (int index = 0; index < 5; index++) begin
-        core_wait($urandom_range(1, 3));
-        send(follower(6'd8), id);
+        for (offset = first; offset <= 6; offset += BEATS) begin
+          void'(u_coalescer.push(follower(6'd8), marker + lead + offset));
+        end
       end
       wait_released(6'd8, release_cycle + 1, 3000);
       core_wait(12);
       release_cycle = frb_ref_model::last_release_cycle[8];
-      if (delay == (1 << 20)) begin
-        delay = release_cycle - accept_cycle;
-      end else if (release_cycle - accept_cycle < delay + 6) begin
-        delay = (delay + release_cycle - accept_cycle + 1) / 2;
+      if (lead < 0) begin
+        lead = release_cycle - marker;
       end
       for (int other = frb_ref_model::request_count - 1; other >= 0 && other > frb_ref_model::request_count - 100; other--) begin
         if (frb_ref_model::requests[other].wave == 6'd8) begin
@@ -1140,6 +1156,16 @@ module frb_tb;
     end
     if (!complete) begin
       frb_ref_model::fail("followers did not reach every cycle from 5 before to 6 after a release pulse");
+    end
+
+    // a follower in the cycle before that window is captured and holds the release back
+    release_cycle = frb_ref_model::last_release_cycle[8];
+    park_and_release(6'd8, mapped_pool[trial], marker);
+    void'(u_coalescer.push(follower(6'd8), marker + lead - 6));
+    wait_released(6'd8, release_cycle + 1, 3000);
+    if (frb_ref_model::last_release_cycle[8] <= marker + lead) begin
+      frb_ref_model::fail($sformatf("release of wave 8 in cycle %0d despite a capture in the cycle of its decision",
+                                    frb_ref_model::last_release_cycle[8]));
     end
 
     // the release of a later fault lands as the replay reaches that fault and stops there

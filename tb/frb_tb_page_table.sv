@@ -110,10 +110,13 @@ package frb_tb_page_table;
     entry = lookup(page);
     resolve_count++;
     case (kind)
+      // A late not-present report must not take back a write permission given since the page was mapped.
       KIND_NOT_PRESENT: begin
-        entry.present = 1'b1;
-        entry.readable = 1'b1;
-        entry.writable = entry.grant_write;
+        if (!entry.present) begin
+          entry.present = 1'b1;
+          entry.readable = 1'b1;
+          entry.writable = entry.grant_write;
+        end
       end
       KIND_READ: entry.readable = 1'b1;
       KIND_WRITE: entry.writable = 1'b1;

@@ -775,6 +775,23 @@ package frb_ref_model;
     return 1'b0;
   endfunction
 
+  // An entry is free again once the replay has read it into a hold buffer, and its first transfer can leave long
+  // after that. So a request holds its entry only while a missing release still keeps its wave from reading it.
+  function automatic bit replay_may_have_read(int id);
+    logic [PAGE_BITS-1:0] open_page;
+    logic [5:0] wave;
+    wave = requests[id].wave;
+    foreach (wave_list[wave][index]) begin
+      if (!all_faults_covered(wave_list[wave][index], 1'b0, open_page)) begin
+        return 1'b0;
+      end
+      if (wave_list[wave][index] == id) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void bind_entry(int parity, int id, int entry);
     int owner;
     requests[id].entry = entry;
@@ -782,7 +799,8 @@ package frb_ref_model;
       return;
     end
     owner = entry_owner[parity][entry];
-    if (owner >= 0 && owner != id && requests[owner].state == ST_CAPTURED && requests[owner].transfer_next == 0) begin
+    if (owner >= 0 && owner != id && requests[owner].state == ST_CAPTURED &&
+        requests[owner].transfer_next == 0 && !replay_may_have_read(owner)) begin
       fail($sformatf("report names entry %0d for request %0d of wave %0d, but it still holds request %0d of wave %0d",
                      entry, id, requests[id].wave, owner, requests[owner].wave));
       return;

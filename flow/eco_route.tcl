@@ -19,6 +19,10 @@ set_routing_layers -signal $signal_bottom_layer-$top_layer -clock $clock_bottom_
 set block [ord::get_db_block]
 
 # SLEW ON THE ROUTES
+# The partitions' inputs are held to 319.9 ps at TT, which no stage times, and sign-off extracts
+# the routes afresh, so the ECO aims under a tighter limit than the cells' 320 ps.
+set_max_transition $eco_slew_limit [current_design]
+
 # The repair on the routed database keeps to the cells' own limits, and left a few partition
 # inputs, whose limits come from the partition's view, over 320 ps at SS. The buffer that drives
 # each such pin is made one size larger, and the touched nets are routed again.

@@ -11,7 +11,7 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $file
   }
 }
-read_db $results/10_eco.odb
+read_db $results/10_hold.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -23,6 +23,135 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
+
+# SUPPLY VIA STACKS
+# pdngen fills each crossing of an M5 strap and an M8 strap with a via stack as tall as the M8
+# strap, and its M6 pads then break the 640 nm limit on M6 height (M6.W.2). Once the signal wires
+# are in, each via of those stacks keeps only its middle rows of cuts, with its metal cut back to
+# them, so place and route still work around the full stacks.
+proc shorten_via_stacks {rows} {
+  set block [ord::get_db_block]
+  set short {}
+  set changed 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} {
+          continue
+        }
+        if {[[$via getBottomLayer] getName] ni {M5 M6 M7}} {
+          continue
+        }
+        set name [$via getName]
+        if {![dict exists $short $name]} {
+          dict set short $name [shorter_via $block $via $rows]
+        }
+        set shorter [dict get $short $name]
+        if {$shorter eq ""} {
+          continue
+        }
+        lassign [$box getViaXY] x y
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $shorter $x $y $type
+        incr changed
+      }
+    }
+  }
+
+  # The M6 pads between the vias of a stack are wires of their own, cut back to the vias' M6.
+  set m6_limit 640
+  set pads 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set spans {}
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} {
+          continue
+        }
+        lassign [$box getViaXY] x y
+        foreach shape [$via getBoxes] {
+          if {[[$shape getTechLayer] getName] eq "M6"} {
+            dict lappend spans $x [list [expr {$y + [$shape yMin]}] [expr {$y + [$shape yMax]}]]
+          }
+        }
+      }
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getDY] <= $m6_limit} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set low ""
+        set high ""
+        foreach span [expr {[dict exists $spans $x] ? [dict get $spans $x] : {}}] {
+          lassign $span bottom top
+          if {$top < [$box yMin] || $bottom > [$box yMax]} {
+            continue
+          }
+          set low [expr {$low eq "" ? $bottom : min($low, $bottom)}]
+          set high [expr {$high eq "" ? $top : max($high, $top)}]
+        }
+        if {$low eq "" || $high - $low > $m6_limit} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        set x_min [$box xMin]
+        set x_max [$box xMax]
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer $x_min $low $x_max $high $type
+        incr pads
+      }
+    }
+  }
+  puts "SUPPLY $changed stack vias cut to $rows rows of cuts, $pads M6 pads cut back"
+  return $changed
+}
+
+# A copy of a via whose cuts are stacked along y, with its middle rows only; "" if it has no more.
+proc shorter_via {block via rows} {
+  set cuts {}
+  set metals {}
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getType] eq "CUT"} {
+      lappend cuts [list [$box yMin] [$box yMax]]
+    } else {
+      lappend metals $box
+    }
+  }
+  set levels [lsort -unique -integer [lmap cut $cuts {lindex $cut 0}]]
+  if {[llength $levels] <= $rows} {
+    return ""
+  }
+  set first [expr {([llength $levels] - $rows) / 2}]
+  set kept [lrange $levels $first [expr {$first + $rows - 1}]]
+  set low [lindex $kept 0]
+  set high {}
+  foreach cut $cuts {
+    if {[lindex $cut 0] in $kept} {
+      lappend high [lindex $cut 1]
+    }
+  }
+  set high [tcl::mathfunc::max {*}$high]
+  set cut_low [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 0}]]
+  set cut_high [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 1}]]
+  set copy [odb::dbVia_create $block "[$via getName]_rows$rows"]
+  foreach metal $metals {
+    set below [expr {$cut_low - [$metal yMin]}]
+    set above [expr {[$metal yMax] - $cut_high}]
+    odb::dbBox_create $copy [$metal getTechLayer] [$metal xMin] [expr {$low - $below}] [$metal xMax] [expr {$high + $above}]
+  }
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getType] eq "CUT" && [$box yMin] in $kept} {
+      odb::dbBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  return $copy
+}
+
+if {[llength $partitions] > 0} {
+  shorten_via_stacks $stack_rows
+}
 
 # DATABASE, DEF AND NETLIST
 # Both are written ahead of extraction, which drops the router's patches.

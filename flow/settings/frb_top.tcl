@@ -56,11 +56,14 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 0.3
+# M8 every 10.8 um took the drop from 14.6% to 10.1% in a trial on the routed top, but the stacks
+# down to M5 then took so many M6 and M7 tracks that the global route overflowed after hold repair.
 set m8_width 1.6
 set m8_pitch 21.6
 set m9_width 1.6
 set m9_pitch 21.6
 set upper_cut_pitch 0.114
+set stack_rows 4                   ;# rows of cuts left in each M5 to M8 stack at the end
 
 # PLACEMENT
 set place_timing_driven 1

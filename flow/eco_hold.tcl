@@ -1,20 +1,17 @@
 source flow/load.tcl
 
-# FAST CORNER ALONE
-# Input and output budgets count from the register whose clock arrival is nearest the mean, and
-# the constraints pick it among the corners loaded. Sign-off times each corner in a session of its
-# own, where the pick differs from that of the stages that load both corners: hold at the west
-# lane ports read 10 ps worse there. This stage repairs hold with the fast corner alone, on the
-# extracted routes, and routes the touched nets again.
-define_corners ff
-set files [concat [kit_liberty FF] $sram_libs]
-foreach partition $partitions {
-  lappend files $build/$partition/pnr/${partition}_ff.lib
+# CORNERS
+define_corners ss ff
+foreach corner {ss ff} {
+  set files [concat [kit_liberty [string toupper $corner]] $sram_libs]
+  foreach partition $partitions {
+    lappend files $build/$partition/pnr/${partition}_$corner.lib
+  }
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
 }
-foreach file $files {
-  read_liberty -corner ff $file
-}
-read_db $results/10_eco.odb
+read_db $results/10_route.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -24,17 +21,40 @@ set_routing_layers -signal $signal_bottom_layer-$top_layer -clock $clock_bottom_
 keep_lanes 1
 keep_trunk_routes
 
+# REFERENCE REGISTER ON THE ROUTES
+# Input budgets count from the register whose clock arrives nearest the mean, which the constraints
+# pick when they are read. Read before extraction, they pick it by latencies without wires, and the
+# top's west lane inputs then read +17.6 ps of hold at FF here where sign-off, which reads them after
+# extraction, read -10.1 ps. So the constraints are read again on the extracted routes, and hold on
+# the paths from the ports that eco_hold_ports names is repaired with both corners loaded. A session
+# of FF alone that repaired every path or every port took setup at SS to -69 and -28 ps.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 # REPAIR
-# Only the paths from and to the ports count from that register, so only they are repaired here,
-# with hold cells alone. A first version repaired every path at FF and took setup at SS to -69 ps.
-# A level whose port paths already clear the margin is left as it is.
-set_false_path -hold -from [all_registers -clock_pins] -to [all_registers -data_pins]
+# A level that names no port, or whose paths from them clear the margin, is left as it is.
+set_false_path -hold -from [all_registers -clock_pins]
+set macros [get_cells -quiet -filter "is_macro == true" *]
+if {[llength $macros] > 0} {
+  set_false_path -hold -from [get_pins -of_objects $macros]
+}
+set named [dict create]
+foreach port [get_ports -quiet $eco_hold_ports] {
+  dict set named [get_full_name $port] 1
+}
+set others {}
+foreach port [all_inputs] {
+  if {![dict exists $named [get_full_name $port]]} {
+    lappend others $port
+  }
+}
+set_false_path -hold -from $others
 set drc_report $results/reports/10_hold_drc.rpt
 file delete $drc_report
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-set worst [worst_slack -min]
-puts [format "HOLD before: worst %.1f ps at FF on port paths" $worst]
-if {$worst < $eco_hold_margin} {
+set worst [worst_slack -min -scene ff]
+puts [format "HOLD before: worst %.1f ps at FF from the named ports" $worst]
+if {[llength $eco_hold_ports] > 0 && $worst < $eco_hold_margin} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down
   detailed_placement
@@ -51,7 +71,10 @@ if {$worst < $eco_hold_margin} {
     }
   }
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  puts [format "HOLD after: worst %.1f ps at FF on port paths" [worst_slack -min]]
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  puts [format "HOLD after: worst %.1f ps at FF from the named ports, setup %.1f ps at SS" \
+    [worst_slack -min -scene ff] [worst_slack -max -scene ss]]
 }
 
 save_stage 10_hold

@@ -11,7 +11,7 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $file
   }
 }
-read_db $results/10_route.odb
+read_db $results/10_hold.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -22,6 +22,9 @@ set block [ord::get_db_block]
 # The partitions' inputs are held to 319.9 ps at TT, which no stage times, and sign-off extracts
 # the routes afresh, so the ECO aims under a tighter limit than the cells' 320 ps.
 set_max_transition $eco_slew_limit [current_design]
+# With scan_en held at 0 the scan paths are not timed and their nets get no slew, though sign-off
+# holds them to the limit in every mode.
+unset_case_analysis [get_ports $scan_enable_port]
 
 # The repair on the routed database keeps to the cells' own limits, and left a few partition
 # inputs, whose limits come from the partition's view, over 320 ps at SS. The buffer that drives

@@ -11,7 +11,7 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $file
   }
 }
-read_db $results/10_hold.odb
+read_db $results/10_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

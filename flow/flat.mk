@@ -28,6 +28,7 @@ FLAT_DIR = $(BUILD)/flat/handoff
 flat_netlist = $(call FLAT_HANDOFF_NETLIST,$(1))
 flat_spef = $(call FLAT_HANDOFF_SPEF,$(1),$(2))
 override FLAT_PARASITICS := extraction
+override FLAT_CLOCK_TREE := 1
 else
 flat_netlist = $(FLAT_DIR)/$(1)/netlist.v
 flat_spef = $(FLAT_DIR)/$(1)/parasitics_$(2).spef

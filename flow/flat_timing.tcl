@@ -177,7 +177,15 @@ proc figures {delay instances} {
   foreach path $paths {
     set owner [lindex [split [get_full_name [get_property $path endpoint]] /] 0]
     if {![dict exists $instances $owner]} {
+      # The port budgets count from the mean clock arrival over the registers of both levels here,
+      # not over the top's own as in the top's timing, so port paths are counted apart.
       set owner top
+      foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+        set name [get_full_name $end]
+        if {[string first / $name] < 0 && [llength [get_ports -quiet $name]] == 1} {
+          set owner "top ports"
+        }
+      }
     }
     dict incr levels $owner
   }

@@ -1,7 +1,7 @@
 # CLOCK TREE, ROUTING AND HAND-OFF
 # The stages after placement follow the pattern of flow/flow.mk, one database each.
 
-ROUTE_STAGES := 8_cts 9_groute 10_route 10_eco 10_hold 11_final
+ROUTE_STAGES := 8_cts 9_groute 10_route 10_hold 10_eco 11_final
 PYTHON_EXE ?= python3
 .SECONDARY: $(foreach l,$(PNR_LEVELS),$(foreach s,$(ROUTE_STAGES),$(BUILD)/$(l)/pnr/$(s).odb))
 
@@ -18,15 +18,15 @@ $(BUILD)/%/pnr/9_groute.odb: $(BUILD)/%/pnr/8_cts.odb flow/global_route.tcl cons
 $(BUILD)/%/pnr/10_route.odb: $(BUILD)/%/pnr/9_groute.odb flow/detail_route.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,10_route,flow/detail_route.tcl)
 
-# The ECO mends on the routed database what the route stage's own repair leaves.
-$(BUILD)/%/pnr/10_eco.odb: $(BUILD)/%/pnr/10_route.odb flow/eco_route.tcl $$(call pnr_common,$$*)
-	$(call pnr_stage,$*,10_eco,flow/eco_route.tcl)
-
-# Hold with the fast corner alone, as sign-off times it.
-$(BUILD)/%/pnr/10_hold.odb: $(BUILD)/%/pnr/10_eco.odb flow/eco_hold.tcl $$(call pnr_common,$$*)
+# Hold at the ports with the fast corner alone, as sign-off times it.
+$(BUILD)/%/pnr/10_hold.odb: $(BUILD)/%/pnr/10_route.odb flow/eco_hold.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,10_hold,flow/eco_hold.tcl)
 
-$(BUILD)/%/pnr/11_final.odb: $(BUILD)/%/pnr/10_hold.odb flow/finish.tcl $$(call pnr_common,$$*)
+# The ECO mends on the routed database what the repairs leave.
+$(BUILD)/%/pnr/10_eco.odb: $(BUILD)/%/pnr/10_hold.odb flow/eco_route.tcl $$(call pnr_common,$$*)
+	$(call pnr_stage,$*,10_eco,flow/eco_route.tcl)
+
+$(BUILD)/%/pnr/11_final.odb: $(BUILD)/%/pnr/10_eco.odb flow/finish.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,11_final,flow/finish.tcl)
 
 # GDS

@@ -65,6 +65,10 @@ set m9_pitch 21.6
 set upper_cut_pitch 0.114
 set stack_rows 4                   ;# rows of cuts left in each M5 to M8 stack at the end
 
+# HOLD AT THE PORTS
+set eco_hold_ports {west_lane*}
+set eco_hold_margin 10
+
 # PLACEMENT
 set place_timing_driven 1
 set drive_buffer BUFx12f_ASAP7_75t_R       ;# drives each wire from a column into a partition

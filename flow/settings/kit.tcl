@@ -89,7 +89,8 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # Buffer sizes that the ECO on the routed database steps through, smallest first.
 set eco_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 set eco_slew_limit 295
-# Hold at FF in a session of that corner alone, as sign-off reads it. The partitions clear it.
+# Hold at FF in a session of that corner alone, as sign-off reads it, on paths from these ports.
+set eco_hold_ports {}
 set eco_hold_margin 5
 set signal_bottom_layer M2
 set route_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

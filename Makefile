@@ -67,20 +67,20 @@ signoff: views
 # timing groups on their final layouts; a miss that signoff/pending lists leaves
 # them open and passes. Unconstrained endpoints and constraints that match
 # nothing are judged by the early run on each placed, stitched netlist, which
-# the routed run would repeat at an hour a level. The top runs through placement:
-# its global route closes in some runs and overflows in others after the hold
-# repair, and its detailed route does not close yet. The scan checks read the
-# stitched netlists of the placed levels.
+# the routed run would repeat at an hour a level. The top routes on the
+# partitions' final views. Layout runs at 8 threads, as the committed results
+# do, since the router's results change with the thread count. The scan checks
+# read the stitched netlists of the placed levels.
 CI := $(BUILD)/ci
 CI_JOBS ?= 6
 CI_SYNTH_THREADS ?= 3
-CI_PNR_THREADS ?= 6
+CI_PNR_THREADS ?= 8
 CI_SIGNOFF_CORES ?= 3
 CI_SECONDS := 10200
 CI_ROUTED := placement,macros,grid,routing,parasitics,slack
 CI_CHECKS := \
   $(foreach l,$(LEVELS),signoff-$(l) synth-$(l) equiv-$(l) early-$(l) equiv-scan-$(l) mutants-$(l) coverage-$(l)) \
-  $(foreach p,$(PNR_PARTITIONS),route-$(p) routed-$(p)) place-frb_top \
+  $(foreach l,$(PNR_LEVELS),route-$(l) routed-$(l)) \
   check-floorplan check-targets-bad scan-shift scan-shift-bad four-state-netlist
 
 ci:
@@ -116,30 +116,22 @@ $(foreach l,$(LEVELS),$(CI)/early-$(l).pass): $(CI)/early-%.pass: $(BUILD)/%/pnr
 	@touch $@
 
 # The router's own DRC count and overflow stop their stages, so a routed level is clean of both.
-$(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass): $(CI)/route-%.pass: final-%
+$(foreach l,$(PNR_LEVELS),$(CI)/route-$(l).pass): $(CI)/route-%.pass: final-%
 	@touch $@
 
-$(foreach p,$(PNR_PARTITIONS),$(CI)/routed-$(p).pass): $(CI)/routed-%.pass: $(CI)/route-%.pass
+$(foreach l,$(PNR_LEVELS),$(CI)/routed-$(l).pass): $(CI)/routed-%.pass: $(CI)/route-%.pass
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_ROUTED) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/$*.routed \
 	  > $(CI)/routed-$*.log 2>&1 || { tail -n 30 $(CI)/routed-$*.log; exit 1; }
 	@tail -n 1 $(CI)/routed-$*.log
 	@touch $@
 
-# The partitions' routed netlists, and the top's placed one.
-$(foreach p,$(PNR_PARTITIONS),$(CI)/equiv-scan-$(p).pass): $(CI)/equiv-scan-%.pass: $(CI)/route-%.pass
+# The routed netlists.
+$(foreach l,$(PNR_LEVELS),$(CI)/equiv-scan-$(l).pass): $(CI)/equiv-scan-%.pass: $(CI)/route-%.pass
 	$(MAKE) --no-print-directory FLAT_FROM=handoff $(BUILD)/$*/equiv_scan/pass > $(CI)/equiv-scan-$*.log 2>&1 || \
 	  { tail -n 20 $(CI)/equiv-scan-$*.log; exit 1; }
 	@touch $@
 
-$(CI)/equiv-scan-frb_top.pass: $(CI)/place-frb_top.pass
-	$(MAKE) --no-print-directory $(BUILD)/frb_top/equiv_scan/pass > $(CI)/equiv-scan-frb_top.log 2>&1 || \
-	  { tail -n 20 $(CI)/equiv-scan-frb_top.log; exit 1; }
-	@touch $@
-
-$(CI)/place-frb_top.pass: $(BUILD)/frb_top/pnr/reports/placed_timing.rpt
-	@touch $@
-
-$(CI)/check-floorplan.pass: $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass) $(CI)/place-frb_top.pass
+$(CI)/check-floorplan.pass: $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass) $(BUILD)/frb_top/pnr/7_placed.odb
 	$(MAKE) --no-print-directory check-floorplan > $(CI)/check-floorplan.log 2>&1 || \
 	  { tail -n 20 $(CI)/check-floorplan.log; exit 1; }
 	@touch $@
@@ -150,6 +142,6 @@ $(CI)/check-targets-bad.pass: $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pas
 	@touch $@
 
 $(foreach c,scan-shift scan-shift-bad four-state-netlist,$(CI)/$(c).pass): $(CI)/%.pass: \
-  $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass) $(CI)/place-frb_top.pass
+  $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass) $(BUILD)/frb_top/pnr/7_placed.odb
 	$(MAKE) --no-print-directory $* > $(CI)/$*.log 2>&1 || { tail -n 20 $(CI)/$*.log; exit 1; }
 	@touch $@

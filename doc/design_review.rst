@@ -134,8 +134,8 @@ These rows came from building and testing the design, and they are open unless t
    * - S7
      - serious
      - The top's lane wires run up to about 370 um from a column over a quarter to its inner-edge pins. At global route about 42% of the top is over capacity on M6 and M7, and repair places about 11,000 repeaters in the channels and columns.
-     - Partly fixed. Per-strip column fences, drive buffers before placement and one repeater per long lane wire give a placed top whose global route has no edge short of tracks. After the clock trees, hold repair adds 11,020 cells and the route overflows again in the pair channels (see S9).
-     - top global route, before and after the clock tree
+     - Fixed. Per-strip column fences and drive buffers before placement, a repeater only on lane wires beyond 220 um, long lane wires kept to M5 to M7 within 1.2 times their span, and repair buffers that join the nearby fences give a top that routes with no overflow and no router violation (``runs/top_route.rst``).
+     - top global and detailed route, ``10_route`` summary
    * - S8
      - minor
      - One-line entries replay at about 0.44 lines per empty slot at best, because a hold buffer is busy for about nine cycles from its read to the issue of its line, against the four cycles that the plan assumed.
@@ -144,7 +144,7 @@ These rows came from building and testing the design, and they are open unless t
    * - S9
      - serious
      - The top's trunk takes about 480 ps to its taps and the partitions' own trees 330 to 440 ps, so insertion reaches 665 ps at the top's registers and about 900 ps at the quarters' flops, against 650 ps. Launch and capture on different taps then differ by up to 174 ps, and hold repair at the top puts in 11,020 cells (11.1% of cell area), which fill the channels.
-     - Partly fixed. SLVT tree buffers took the partitions' trees to 275 and 236 ps, a trunk of SLVT ``BUFx24`` without its west buffer and relays reaches the taps in about 335 ps, and the trees of the top's own registers are delayed to the partitions' mean flop latency. The taps are matched at SS, but the trunk's two halves differ by about 30 ps at FF, and the top still needs 13.8% of its cell area in hold cells after the repairs on the global routes.
+     - Partly fixed. SLVT tree buffers took the partitions' trees to 275 and 236 ps, a trunk of SLVT ``BUFx24`` without its west buffer and relays reaches the taps in about 335 ps, and the trees of the top's own registers are delayed to the partitions' mean flop latency. On the routed top the taps spread over 55.1 ps at SS, the latest register sees 663.6 ps of insertion, and hold cells take 16.98% of the top's cell area, most of them at the west lane inputs and east lane outputs (``runs/targets_routed.txt``).
      - ``8_cts`` summary of each level, the tap report and the target scripts
    * - S10
      - serious
@@ -154,6 +154,16 @@ These rows came from building and testing the design, and they are open unless t
    * - S11
      - serious
      - The core reset leaves ``u_reset_pipe`` as one register and reaches about 4,000 synchronous resets in the top's columns, up to 640 um apart. On the top's global routes the path runs through about 20 repair buffers and misses setup by 109 ps.
-     - Open. A reset stage in each column stretch, fed from the reset pipeline, would bound the fan-out by place. That is an RTL change, so the RTL is not frozen.
-     - top global-route timing report (``9_groute.rpt``)
+     - Fixed in commit 6853118. The east column takes the core reset into one register for each column stretch (``lane_reset_n_q``, ``header_reset_n_q``), and the layout spreads each copy among its registers.
+     - top routed timing (setup met on the routed database)
+   * - S12
+     - serious
+     - Bench runs ``append`` and ``fabric_reset`` fail on the top's final netlist from every start and pass on the synthesized one. The final netlist reads ``scan_in``, which the bench drives from its random stream every cycle, so that netlist runs on other stimulus. With the RTL also reading ``scan_in`` both failures appear on the RTL with seed 1, and ``append`` failed alone on the RTL in 19 of 200 seeds.
+     - Fixed in the testbench. The design was right. The bench's page table treated a late not-present report (a new report after its slot was freed, which the specification allows) as a fresh mapping and took back a write permission given since, so a replay after the permission's release looked premature; it now changes only a page that is not yet present. ``append`` aimed each follower from an averaged delay that varied by 30 to 38 cycles; it now fills every free slot, measures the fixed lead from the first slot request after the release write to the pulse once, and plans followers at every offset from -5 to +6, plus one in the cycle of the release decision that must hold the release back.
+     - bench runs ``append`` and ``fabric_reset`` over seeds 1 to 200 on the RTL, and sign-off ``gatesim`` on the top
+   * - S13
+     - minor
+     - Bench run ``both_resets`` fails with seed 61: a report names entry 0 for a new request while the reference model still counts it as held by a request whose first replay transfer has not left.
+     - Fixed in the testbench. The design was right: an entry is free again once the replay has read it into a hold buffer (plan, Release and replay), and that request's transfer left 114 cycles later, behind older hold buffers. The reference model now holds an entry only while a missing release keeps the wave from reading it. A copy of the RTL whose reports name entry 0 always still fails runs ``pages`` and ``dedup``.
+     - bench run ``both_resets`` over seeds 1 to 200
 

@@ -28,3 +28,10 @@ route_first,2026-12-23,56ab238,frb_replay,final,7.5,0.0,10.8,0,0,,40882,flow's e
 route_first,2026-12-23,56ab238,frb_quarter,detail_route,,,,0,1,,,shift hold repaired in 9_groute; one router violation left after 13 rounds; the route stage now calls the router up to three times
 route_first,2026-12-23,56ab238,frb_top,cts,-11.1,-27.8,-43.6,,,8609.7,54584,trunk and trees; insertion 665 ps at SS; 173.9 ps of skew; 11020 hold cells (11.1% of cell area)
 route_first,2026-12-23,56ab238,frb_top,global_route,,,,7949,,,,9% of the die over what detailed routing can fill; 2426 nets across the Q2 and Q3 channel against 2118 tracks
+top_route,2026-12-24,fbce443,frb_top,final,2.6,0.0,10.1,0,0,9336.4,59388,E11 settings; flow's extraction; sign-off read hold -10.1 ps at FF at the west lane inputs
+top_route,2026-12-24,uncommitted,frb_top,global_route,-128.7,,,70555,,,,M8 every 10.8 um and reordered scan chains; overflow after hold repair (GRT-0232); dropped
+top_route,2026-12-24,uncommitted,frb_top,detail_route,,,,0,4,,,2.0 um M8 and M9 straps evenly spaced; four M8 spacing violations between supply pieces; dropped
+top_route,2026-12-24,uncommitted,frb_top,detail_route,,,,0,3211,,,stacks cut to 4 rows in the grid stage; placement moved; route stopped after 8 passes
+top_route,2026-12-24,6c72d03,frb_top,final,-1.6,-1.6,10.1,0,0,,59773,hold stage with FF alone on port paths (385 cells); sign-off hold -5.4 ps at FF
+top_route,2026-12-24,uncommitted,frb_top,final,-27.9,-431.9,10.1,0,0,,61663,hold stage with FF alone, margin 15 ps (2275 cells); setup broken; dropped
+top_route,2026-12-24,23a43a5,frb_top,final,6.3,0.0,3.5,0,0,9477.5,61066,sign-off figures; hold stage on constraints read after extraction (1678 cells); IR 16.8%

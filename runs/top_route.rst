@@ -149,6 +149,7 @@ With 2.0 um straps every 21.6 um, evenly spaced, the route closed but for four M
 Cutting the stacks to 4 rows in the grid stage alone, with the straps as built, moved the placement enough that the detailed route ended its first call with 3,211 violations, mostly shorts on M5 to M7 beside the pair channels, and was stopped.
 The stacks are now cut at the end of the flow (stage ``11_final``), after routing, so that place and route see the same grid as before and reproduce the E11 route exactly (setup -26.0 ps and 42,528 tracks at global route).
 The final layout, with its stacks cut to four rows and 1,678 more hold cells, reads 16.8% in sign-off.
+Its whole sign-off run has no M6.W.2 marker left, but 44 of V7.M7.EN.1 at the 7-row and 8-row stacks beside the replay partition, where the two cut-back vias of one stack keep different middle rows of cuts.
 
 Hold at the west lane inputs
 ----------------------------

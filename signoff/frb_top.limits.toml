@@ -78,3 +78,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_requests_per_cycle"   # FIGURE requests_per_cycle of the sustained workload
 min = 1.0                             # one request per cycle at 32 lanes per cycle
+
+[[goal]]
+figure = "die_area_um2"
+max = 176600                   # five strips, 12 um channels at most, and the boundary-register columns

@@ -284,7 +284,7 @@ repair_timing -setup -setup_margin $setup_margin
 
 unset_dont_use $hold_cells
 keep_lanes 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_size_down
 keep_lanes 1
 set_dont_use $hold_cells
 join_fences

@@ -13,8 +13,9 @@ foreach corner {ss ff} {
 }
 read_db $results/9_groute.odb
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_constraints_on_tree -placement
+set_dont_use [repair_dont_use]
+unset_dont_use $hold_cells
 set_routing_layers -signal $signal_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 keep_lanes 1
 keep_trunk_routes
@@ -60,6 +61,9 @@ if {$violations > 0} {
 # Here the lane wires, their drivers and their repeaters are open to it: on the routes a few of
 # them are the only places where a limit is missed.
 keep_lanes 0
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 set lane_cells [get_cells -quiet {drive_buffer* lane_repeater*}]
 if {[llength $lane_cells] > 0} {
   unset_dont_touch $lane_cells

@@ -13,24 +13,16 @@ foreach corner {ss ff} {
 }
 read_db $results/10_route.odb
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_constraints_on_tree extraction
 set_dont_use [repair_dont_use]
 unset_dont_use $hold_cells
 set_routing_layers -signal $signal_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 keep_lanes 1
 keep_trunk_routes
 
-# REFERENCE REGISTER ON THE ROUTES
-# Input budgets count from the register whose clock arrives nearest the mean, which the constraints
-# pick when they are read. Read before extraction, they pick it by latencies without wires, and the
-# top's west lane inputs then read +17.6 ps of hold at FF here where sign-off, which reads them after
-# extraction, read -10.1 ps. So the constraints are read again on the extracted routes, and hold on
-# the paths from the ports that eco_hold_ports names is repaired with both corners loaded. A session
-# of FF alone that repaired every path or every port took setup at SS to -69 and -28 ps.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+# PORT HOLD ON THE ROUTES
+# Hold on the paths from the ports that eco_hold_ports names is repaired with both corners loaded.
+# A session of FF alone that repaired every path or every port took setup at SS to -69 and -28 ps.
 
 # REPAIR
 # A level that names no port, or whose paths from them clear the margin, is left as it is.

@@ -13,8 +13,7 @@ foreach corner {ss ff} {
 }
 read_db $results/10_hold.odb
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_constraints_on_tree extraction
 set_routing_layers -signal $signal_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 set block [ord::get_db_block]
 

@@ -13,8 +13,7 @@ foreach corner {ss ff} {
 }
 read_db $results/10_eco.odb
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_constraints_on_tree extraction
 set block [ord::get_db_block]
 
 # FILL
@@ -110,6 +109,7 @@ proc shorten_via_stacks {rows} {
 
 # A copy of a via whose cuts are stacked along y, with its middle rows only; "" if it has no more.
 proc shorter_via {block via rows} {
+  global via_enclosure
   set cuts {}
   set metals {}
   foreach box [$via getBoxes] {
@@ -135,11 +135,16 @@ proc shorter_via {block via rows} {
   set high [tcl::mathfunc::max {*}$high]
   set cut_low [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 0}]]
   set cut_high [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 1}]]
+  # Each metal keeps its own enclosure of the kept cuts, at least via_enclosure, since the vias of
+  # one stack can keep different rows and the next via's metal then does not cover them.
+  set least [expr {round($via_enclosure * [$block getDbUnitsPerMicron])}]
   set copy [odb::dbVia_create $block "[$via getName]_rows$rows"]
   foreach metal $metals {
-    set below [expr {$cut_low - [$metal yMin]}]
-    set above [expr {[$metal yMax] - $cut_high}]
-    odb::dbBox_create $copy [$metal getTechLayer] [$metal xMin] [expr {$low - $below}] [$metal xMax] [expr {$high + $above}]
+    set below [expr {max($cut_low - [$metal yMin], $least)}]
+    set above [expr {max([$metal yMax] - $cut_high, $least)}]
+    set bottom [expr {max($low - $below, [$metal yMin])}]
+    set top [expr {min($high + $above, [$metal yMax])}]
+    odb::dbBox_create $copy [$metal getTechLayer] [$metal xMin] $bottom [$metal xMax] $top
   }
   foreach box [$via getBoxes] {
     if {[[$box getTechLayer] getType] eq "CUT" && [$box yMin] in $kept} {
@@ -225,6 +230,11 @@ foreach inst [$block getInsts] {
 }
 puts $summary [format "cells %d\ncell_area_um2 %.1f\nhold_cells %d\nhold_area_pct %.2f\nslvt_pct %.2f" \
   $cells $area $hold_count [expr {100.0 * $hold_area / $area}] [expr {100.0 * $slvt / $cells}]]
+set far [far_hold_cells $hold_reach]
+puts $summary "hold_cells_far [llength $far]"
+if {[llength $far] > 0} {
+  puts "FINAL hold cells more than $hold_reach um from a load: [lrange $far 0 19]"
+}
 close $summary
 
 set report $results/reports/11_final.rpt

@@ -13,8 +13,7 @@ foreach corner {ss ff} {
 }
 read_db $results/8_cts.odb
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+read_constraints_on_tree -placement
 set_dont_use [repair_dont_use]
 
 # LAYERS
@@ -49,7 +48,7 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 keep_lanes 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_size_down
 
 # SHIFT HOLD
 # The functional constraints hold scan_en at 0, so they time no scan input. Hold is repaired once
@@ -76,12 +75,13 @@ foreach pin [all_registers -data_pins] {
 set_false_path -hold -to $functional_ends
 set_false_path -hold -to [all_outputs]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_size_down
 read_sdc $functional_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set_dont_use $hold_cells
 keep_lanes 1
+
 join_fences
 detailed_placement
 check_placement -verbose

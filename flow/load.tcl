@@ -51,6 +51,49 @@ proc read_constraints {} {
   }
 }
 
+proc read_constraints_on_tree {parasitics} {
+  # The port budgets count from the register whose clock arrives nearest the mean, which the
+  # constraints pick as they are read. Read before the tree is propagated and its wires are
+  # estimated, they pick it by latencies without wires, so they are read once more on the tree.
+  read_constraints
+  set_propagated_clock [all_clocks]
+  if {$parasitics eq "extraction"} {
+    global platform
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  } else {
+    estimate_parasitics $parasitics
+  }
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc far_hold_cells {reach} {
+  # Hold cells whose loads lie further away than reach (um): such a cell drives the wire itself.
+  global hold_cells
+  set block [ord::get_db_block]
+  set far {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hold_cells} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
+      continue
+    }
+    lassign [$output getAvgXY] found out_x out_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found load_x load_y
+        if {$found && abs($out_x - $load_x) + abs($out_y - $load_y) > $reach * [$block getDbUnitsPerMicron]} {
+          lappend far [$inst getName]
+          break
+        }
+      }
+    }
+  }
+  return $far
+}
+
 proc repair_dont_use {} {
   # Repair keeps to the Vt families that synthesis chose.
   global dont_use

@@ -64,6 +64,7 @@ set m9_width 1.6
 set m9_pitch 21.6
 set upper_cut_pitch 0.114
 set stack_rows 4                   ;# rows of cuts left in each M5 to M8 stack at the end
+set via_enclosure 0.011            ;# um of metal beyond the kept cuts of a cut-back via, each side along y
 
 # HOLD AT THE PORTS
 set eco_hold_ports {west_lane*}

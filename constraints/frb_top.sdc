@@ -58,6 +58,12 @@ set_input_delay {*}$fabric -min 100 [get_ports {scan_in[4]}]
 set_output_delay {*}$fabric -max 1250 [get_ports {scan_out[4]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[4]}]
 
+# Chains 0 to 3 run from their ports straight into quarter 0, whose view still times each flop's
+# scan input. With scan_en at 0 no flop takes it: the quarter's equivalence run, with scan_en held
+# at 0, proves the stitched netlist equal to the RTL, in which the scan inputs drive nothing. So the
+# setup of these ports is false in functional mode, and their hold check stays.
+set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+
 # CROSSINGS BETWEEN CORE_CLK AND FABRIC_CLK
 # Each crossing is bounded by one core clock period so that a synchroniser keeps its settling time and held data stay ahead of their qualifier.
 

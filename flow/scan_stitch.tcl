@@ -258,8 +258,9 @@ dict for {clock members} $flops {
 
 # CHAIN ENDS
 # A chain starts at its scan input. Where that input fed a partition pin, the RTL continues the chain
-# through the partitions, so the level's own flops end at that pin and the level takes the chain back
-# from the partition pin that fed the scan output. The repeaters and tie cells on the old connections go.
+# through the partitions, so the scan input keeps its own wire to that pin, as in the RTL, and the
+# level's own flops follow the partition pin that fed the scan output. The repeaters and tie cells on
+# the old connections go.
 proc upstream {net} {
   set repeaters {}
   while {1} {
@@ -391,8 +392,8 @@ dict for {index chain} [lsort -stride 2 -integer -index 0 $chains] {
 
 # STRIPES
 # The chains of one clock take vertical stripes of equal flop count, from west to east in the
-# order of their scan inputs. A chain that runs on into a partition takes its stripe before it
-# leaves and its last flop after it returns.
+# order of their scan inputs. A chain that runs through the partitions takes its stripe and its
+# last flop after it returns from them.
 proc flop_count {units} {
   set count 0
   foreach unit $units {
@@ -433,7 +434,7 @@ foreach clock [lsort -unique [dict values $chain_clocks]] {
       incr position
     }
     set index [lindex $members $stripe 0]
-    set segment [lindex [dict get $chains $index] 1 0]
+    set segment [lindex [dict get $chains $index] 1 end]
     dict set orders $index [list [chain_order $stripe_units [lindex $segment 1] [lindex $segment 3]]]
   }
 }
@@ -445,7 +446,7 @@ dict for {clock members} $units {
 dict for {index chain} $chains {
   set last [dict get $last_flops $index]
   if {[llength [lindex $chain 1]] > 1} {
-    dict lappend orders $index [list $last]
+    dict set orders $index [list {} [concat [lindex [dict get $orders $index] 0] [list $last]]]
   } else {
     dict set orders $index [list [concat [lindex [dict get $orders $index] 0] [list $last]]]
   }
@@ -461,6 +462,7 @@ foreach index [lsort -integer [dict keys $orders]] {
   set ends {}
   foreach segment $segments order [dict get $orders $index] {
     lassign $segment net from output target start
+    set last ""
     foreach unit $order {
       foreach inst [lindex $unit 0] {
         set scan_input [$inst findITerm SI]
@@ -476,7 +478,7 @@ foreach index [lsort -integer [dict keys $orders]] {
         incr length
       }
     }
-    if {[string match *stage1_q* [$last getName]]} {
+    if {$last ne "" && [string match *stage1_q* [$last getName]]} {
       error "scan chain $index ends on synchroniser stage [$last getName]"
     }
     if {[$output getTypeName] eq "dbITerm"} {
@@ -486,11 +488,15 @@ foreach index [lsort -integer [dict keys $orders]] {
       [input_iterm $buffer] connect $net
       [output_iterm $buffer] connect $link
       $output connect $link
-      $buffer setLocation {*}[$last getLocation]
-      $buffer setPlacementStatus PLACED
-      if {[$last getGroup] ne "NULL"} {
-        [$last getGroup] addInst $buffer
+      if {$last eq ""} {
+        $buffer setLocation {*}$from
+      } else {
+        $buffer setLocation {*}[$last getLocation]
+        if {[$last getGroup] ne "NULL"} {
+          [$last getGroup] addInst $buffer
+        }
       }
+      $buffer setPlacementStatus PLACED
       set_dont_touch [get_cells [$buffer getName]]
       lappend ends "$start to [[$output getInst] getName]/[[$output getMTerm] getName]"
     } else {

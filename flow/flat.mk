@@ -64,6 +64,9 @@ $(foreach s,$(FLAT_SESSIONS),$(FLAT_DIR)/timing/$(s).summary): $(FLAT_DIR)/timin
 	  $(PNR) flow/flat_timing.tcl > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
 
 # Each session leaves its summary before it judges, so a failed session still shows in the tables.
+# The tables are gathered by the shell after the sessions, since make would look for them before.
+flat_show = for file in $(foreach s,$(1),$(FLAT_DIR)/timing/$(s)$(2)); do [ ! -f $$file ] || cat $$file; done
+
 .PHONY: flat-timing
 flat-timing:
 	@status=0; for session in $(FLAT_SESSIONS); do \
@@ -71,10 +74,14 @@ flat-timing:
 	done; \
 	{ printf "%-6s %-3s %9s %11s %6s %9s %11s %6s %8s\n" mode "" "setup WNS" "setup TNS" ends \
 	    "hold WNS" "hold TNS" ends time; \
-	  cat $(foreach s,$(FLAT_SESSIONS),$(wildcard $(FLAT_DIR)/timing/$(s).figures)); \
+	  $(call flat_show,$(FLAT_SESSIONS),.figures); \
 	  echo; echo "Replay partition to quarters, worst slack in ps (setup at SS, hold at FF):"; \
-	  cat $(foreach s,func_ss func_ff shift_ss shift_ff,$(wildcard $(FLAT_DIR)/timing/$(s)_replay_quarter.summary)); \
+	  $(call flat_show,$(FLAT_SESSIONS),_replay_quarter.summary); \
 	  echo; echo "Hold at FF by level, worst slack in ps and failing endpoints:"; \
-	  cat $(foreach s,func_ff shift_ff,$(wildcard $(FLAT_DIR)/timing/$(s)_hold.summary)); \
+	  $(call flat_show,func_ff shift_ff,_hold.summary); \
+	  echo; echo "Port budget references:"; \
+	  for session in $(FLAT_SESSIONS); do \
+	    sed -n "s/^Port budgets of /$$session: /p" $(FLAT_DIR)/timing/$$session.rpt 2>/dev/null; \
+	  done; \
 	} > $(FLAT_DIR)/timing/summary.txt; \
 	cat $(FLAT_DIR)/timing/summary.txt; exit $$status

@@ -88,13 +88,73 @@ proc read_parasitics {} {
 }
 read_parasitics
 
+# PORT BUDGET REFERENCE
+# The top's sign-off times the partitions as macros, so its port budgets count from the register
+# nearest the mean clock arrival of the top's own registers. Flat, the SDC's helper would take the
+# partitions' flops into that mean too, so each at_mean_arrival that the SDC calls is answered here
+# by the helper's rule over the top's registers alone. A register counts at the midpoint of its
+# early and late arrival, and ties go to the first name.
+set references {}
+proc top_reference {clock} {
+  global instances references
+  if {!$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  foreach other [all_clocks] {
+    if {![$other is_virtual] && ![$other is_propagated]} {
+      set_propagated_clock $other
+    }
+  }
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[dict exists $instances [lindex [split [get_full_name $pin] /] 0]]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $output }]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -digits 6 $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      dict set times $pin [expr {($early + $late) / 2.0 - $rise}]
+    }
+  }
+  if {[dict size $times] == 0} {
+    error "no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  set ranked [lmap {pin time} $times { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin $time }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin time
+  dict set references $clock [list $name $time $mean [dict size $times]]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+# The helper defines at_mean_arrival each time it is sourced, so the procedure is put in its place
+# after every source that the SDC runs.
+proc use_top_reference {args} {
+  if {[info procs ::at_mean_arrival] ne ""} {
+    proc ::at_mean_arrival {clock} { top_reference $clock }
+  }
+}
+
 # CONSTRAINTS
 # The clock tree is in the layout from CTS on, and the SDC's helper then refers port delays to the tree.
 # The helper needs the parasitics, and the SDC's port loads count only once they are read again.
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+trace add execution source leave use_top_reference
 read_sdc $::env(SDC)
+trace remove execution source leave use_top_reference
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
+  foreach clock {core_clk fabric_clk} {
+    if {![dict exists $references $clock]} {
+      error "the port budgets of $clock do not count from a register of the top"
+    }
+  }
 }
 read_parasitics
 
@@ -177,8 +237,6 @@ proc figures {delay instances} {
   foreach path $paths {
     set owner [lindex [split [get_full_name [get_property $path endpoint]] /] 0]
     if {![dict exists $instances $owner]} {
-      # The port budgets count from the mean clock arrival over the registers of both levels here,
-      # not over the top's own as in the top's timing, so port paths are counted apart.
       set owner top
       foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
         set name [get_full_name $end]
@@ -267,7 +325,13 @@ dict for {module file} $spefs {
   puts $report "Parasitics of $module at $corner: $file"
 }
 puts $report "Instances: [join [dict keys $instances] {, }]"
-puts $report [format "%d cells, clock tree built: %s\n" $cells $::clock_tree_built]
+puts $report [format "%d cells, clock tree built: %s" $cells $::clock_tree_built]
+dict for {clock reference} $references {
+  lassign $reference name time mean count
+  puts $report [format "Port budgets of %s count from %s at %.1f ps, mean %.1f ps over %d registers of the top" \
+    $clock $name $time $mean $count]
+}
+puts $report ""
 puts $report [format "setup WNS %.1f ps, TNS %.1f ps, %d failing endpoints%s" \
   $setup_wns $setup_tns $setup_failing $setup_levels]
 puts $report [format "hold WNS %.1f ps, TNS %.1f ps, %d failing endpoints%s\n" \

@@ -16,6 +16,10 @@ foreach partition $partitions {
 read_db $results/$stage.odb
 read_constraints
 set_propagated_clock [all_clocks]
+
+# Arrivals are nominal, as the clock targets are judged, so the SDC's derates are taken off.
+unset_timing_derate
+
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   set parasitics "extracted"
@@ -25,8 +29,36 @@ if {[info exists ::env(SPEF)]} {
   set parasitics "estimated"
 }
 
-proc view_insertion {file pin} {
-  # The partition's own clock insertion, as its timing view gives it at the clock pin.
+# ARRIVALS
+# Nominal rising arrival of the clock, early and late, read from the arrival report.
+proc arrivals {pin} {
+  with_output_to_variable text {report_arrival -digits 2 $pin}
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising arrival of core_clk at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+# FLOPS BELOW A TAP
+# The flops below a tap span from the tap's late arrival plus the earliest early latency below it,
+# to the tap's late arrival plus the latest late latency. A partition takes the two latencies from
+# its timing view (min_clock_tree_path and max_clock_tree_path at the pin's rising slew), which
+# gives them from its own clock pin, as its final layout has them. The view counts the SRAM clock
+# pins among the sinks, so where the SRAMs are clocked ahead of the flops (the replay partition)
+# its earliest figure is theirs.
+proc window {tap flops} {
+  lassign [arrivals $tap] tap_early tap_late
+  set low 1e9
+  set high -1e9
+  foreach pin $flops {
+    lassign [arrivals $pin] early late
+    set low [expr {min($low, $early - $tap_early)}]
+    set high [expr {max($high, $late - $tap_late)}]
+  }
+  return [list [expr {$tap_late + $low}] [expr {$tap_late + $high}]]
+}
+
+proc view_latency {file pin kind slew} {
   set channel [open $file]
   set text [read $channel]
   close $channel
@@ -37,52 +69,67 @@ proc view_insertion {file pin} {
   if {$start < 0} {
     error "$file has no pin $pin"
   }
-  set found {}
-  foreach kind {min max} {
-    set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
-    if {$at < 0} {
-      error "$file gives no ${kind}_clock_tree_path on $pin"
-    }
-    regexp -start $at {values\(([^)]*)\)} $text -> values
-    set numbers [regexp -all -inline {[-0-9.eE+]+} $values]
-    lappend found [expr {$kind eq "min" ? [tcl::mathfunc::min {*}$numbers] : [tcl::mathfunc::max {*}$numbers]}]
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+  if {$at < 0 || ($end >= 0 && $at > $end)} {
+    error "$file gives no ${kind}_clock_tree_path on $pin"
   }
-  return $found
+  if {![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+    error "$file gives no rising ${kind}_clock_tree_path on $pin"
+  }
+  set at [string first "lu_table_template($template)" $text]
+  if {$at < 0 || ![regexp -start $at {index_1\("([^"]*)"\)} $text -> slews]} {
+    error "$file has no template $template"
+  }
+  set slews [split [string map {" " ""} $slews] ,]
+  set values [split [string map {" " ""} $values] ,]
+  if {[llength $slews] != [llength $values]} {
+    error "$file: ${kind}_clock_tree_path on $pin does not fit its template"
+  }
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+
+  # Linear between the two neighbouring slews, and along the end segments outside the table.
+  set i 1
+  while {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {
+    incr i
+  }
+  set x0 [lindex $slews $i-1]
+  set x1 [lindex $slews $i]
+  set y0 [lindex $values $i-1]
+  set y1 [lindex $values $i]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
-proc register_arrivals {net_name} {
-  # Earliest and latest clock arrival at the registers behind a tap, through buffers and clock gates.
-  set block [ord::get_db_block]
-  set early ""
-  set late ""
-  set count 0
-  set nets [list [$block findNet $net_name]]
+proc view_window {pin view} {
+  lassign [arrivals $pin] tap_early tap_late
+  set name [lindex [split [get_full_name $pin] /] end]
+  set low [view_latency $view $name min [get_property $pin slew_min_rise]]
+  set high [view_latency $view $name max [get_property $pin slew_max_rise]]
+  return [list [expr {$tap_late + $low}] [expr {$tap_late + $high}]]
+}
+
+# Clock pins of the flops that a net feeds, through the buffers, inverters and clock gates of its tree.
+proc tree_flops {net} {
+  set flops {}
+  set nets [list $net]
   while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(DFF|SDF)} $master]} {
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set low [get_property $pin arrival_min_rise]
-        set high [get_property $pin arrival_max_rise]
-        set early [expr {$early eq "" ? $low : min($early, $low)}]
-        set late [expr {$late eq "" ? $high : max($late, $high)}]
-        incr count
-      } elseif {[regexp {^(BUF|INV|ICG|HB)} $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend nets [$out getNet]
-          }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(DFF|SDF|DHL|DLL)} $master] && [get_property $pin is_register_clock]} {
+        lappend flops $pin
+      } elseif {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend nets [get_nets -of_objects $output]
         }
       }
     }
   }
-  return [list $early $late $count]
+  return $flops
 }
 
 # TAPS
@@ -110,21 +157,25 @@ foreach inst [$block getInsts] {
     }
   }
   lassign [$inst getLocation] x y
-  set trunk [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+  set trunk [lindex [arrivals [get_pins [$inst getName]/A]] 1]
   if {$partition ne ""} {
     set point [get_pins $partition/$pin_name]
-    set tap [get_property $point arrival_max_rise]
-    lassign [view_insertion [dict get $views $master] $pin_name] low high
-    if {$high == 0.0} {
+    set tap [lindex [arrivals $point] 1]
+    lassign [view_window $point [dict get $views $master]] early late
+    if {$late == $tap} {
       dict set treeless $partition 1
     }
-    set early [expr {[get_property $point arrival_min_rise] + $low}]
-    set late [expr {$tap + $high}]
     set count "view"
     set key $partition
   } else {
-    set tap [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-    lassign [register_arrivals [$output getName]] early late count
+    set point [get_pins [$inst getName]/Y]
+    set tap [lindex [arrivals $point] 1]
+    set flops [tree_flops [get_nets [$output getName]]]
+    if {[llength $flops] == 0} {
+      error "tap $name reaches no flop"
+    }
+    lassign [window $point $flops] early late
+    set count [llength $flops]
     set key $name
   }
   lappend rows [list $key [micron $x] [micron $y] $trunk $tap $early $late $count]
@@ -160,7 +211,7 @@ set spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}
 set insertion [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 6}]]
 file mkdir $results/reports
 set out [open $results/reports/taps_[string tolower $corner].rpt w]
-puts $out [format "Tap arrivals at %s from %s, with %s parasitics and the SDC's derates (ps)\n" $corner $stage $parasitics]
+puts $out [format "Tap arrivals at %s from %s, with %s parasitics, nominal (ps)\n" $corner $stage $parasitics]
 puts $out "The trunk ends at each tap buffer's input. The tap is the partition's clock pin, or the"
 puts $out "tap buffer's output, which drives the tree of the top's own registers.\n"
 puts $out [format "%-26s %8s %8s %8s %8s %9s %9s %8s" tap x y trunk tap "flops min" "flops max" flops]
@@ -185,6 +236,8 @@ foreach pair $pairs {
   set skew [expr {max([lindex $a 6] - [lindex $b 5], [lindex $b 6] - [lindex $a 5])}]
   puts $out [format "  %-26s %-26s %8.1f" $first $second $skew]
 }
-puts $out "\nA partition's flops are its tap arrival plus the insertion that its timing view gives."
+puts $out "\nFlops span the tap's late arrival plus the earliest early and the latest late latency below"
+puts $out "the tap. A partition's latencies are the clock tree paths of its timing view at the pin's slew,"
+puts $out "which count its SRAM clock pins too."
 close $out
 puts [format "TAPS %s: trunk spread %.1f ps, tap spread %.1f ps, latest flop %.1f ps" $corner $trunk_spread $spread $insertion]

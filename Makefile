@@ -52,7 +52,7 @@ SIGNOFF_CORES ?= 8
 
 signoff: views
 	@status=0; for level in $(PNR_PARTITIONS) frb_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --record > $(BUILD)/signoff_$$level.log 2>&1; \
 	  tail -n 2 $(BUILD)/signoff_$$level.log; \
 	  grep -q "^SIGNOFF \(PASS\|OPEN\)" $(BUILD)/signoff_$$level.log || status=1; \
 	done; \

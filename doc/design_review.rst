@@ -167,3 +167,104 @@ These rows came from building and testing the design, and they are open unless t
      - Fixed in the testbench. The design was right: an entry is free again once the replay has read it into a hold buffer (plan, Release and replay), and that request's transfer left 114 cycles later, behind older hold buffers. The reference model now holds an entry only while a missing release keeps the wave from reading it. A copy of the RTL whose reports name entry 0 always still fails runs ``pages`` and ``dedup``.
      - bench run ``both_resets`` over seeds 1 to 200
 
+   * - S14
+     - serious
+     - Three pins of the top read up to 418 ps of slew at SS against 320 ps. Hold repair on the routed database had turned ``load_slew20559``, a ``BUFx16f`` that repair had put on an 82 um wire, into an ``HB1xp67``, which then drove the whole wire. The same happened to 4 and 5 repair buffers in the partitions.
+     - Fixed in the flow. Every hold repair runs with ``-skip_size_down``, so it only adds hold cells, and the final summary counts hold cells more than 20 um from a load (``hold_cells_far``). Moving such cells to their loads after repair took the quarter's setup at global route from -4.6 to -168.8 ps, because the weak driver then drove the wire, so the flow does not move them.
+     - final summary of each level; sign-off ``electrical``
+   * - S15
+     - serious
+     - 44 markers of V7.M7.EN.1 at the top's supply stacks beside the replay partition. pdngen gives the M7-to-M8 via no M7 enclosure along the strap and relies on the M6-to-M7 via's M7. Once the stacks are cut back to four rows, the two vias of a 7-row and an 8-row stack keep different rows.
+     - Fixed in the flow. Each cut-back via keeps at least 11 nm of each metal beyond its own kept cuts, inside the metal that pdngen drew.
+     - sign-off ``drc`` on the top
+   * - S16
+     - serious
+     - The top's equivalence and RTL checks compared quarter 0's scan inputs, because the stitched chains ran through the top's own flops before quarter 0. With the top's flops after the partitions, functional timing missed setup by 74.5 ps from ``scan_in[0]`` into quarter 0, whose timing view times every flop's scan input whatever ``scan_en`` is.
+     - Fixed. The chains enter quarter 0 straight from their ports, as in the RTL, and the top's flops follow the replay partition. The setup of ``scan_in[0:3]`` is false in functional mode, with its hold check kept: with ``scan_en`` at 0 no flop takes its scan input, which the quarter's equivalence run with ``scan_en`` held at 0 proves.
+     - sign-off ``equiv`` and ``rtl`` on the top
+   * - S17
+     - minor
+     - The stages after the clock tree read the constraints before the tree was propagated and its wires estimated, so the port budgets' reference register was picked by latencies without wires. Only the hold stage read them again on extracted routes.
+     - Fixed in the flow. ``read_constraints_on_tree`` reads them again once the tree is propagated and its wires are estimated or extracted, in every stage from global route on.
+     - the layout logs of each level
+   * - S18
+     - minor
+     - Flat timing failed on the top's port paths (setup -62.7 ps, hold -37.4 ps) because its port budgets counted from a register of either level, while the top's sign-off counts them from the top's own registers.
+     - Fixed in the flat timing script, which takes the reference among the top's own registers by the same rule. The remaining setup miss at func SS (-13.0 ps on 35 of the top's output paths) equals the top alone on the flow's SPEF, where sign-off's extraction read +6.3 ps.
+     - ``make flat-timing FLAT_FROM=handoff``; ``make bad-flat-timing``
+
+Review of the clock plan
+------------------------
+
+The plan's clock tree section (an H-tree from the block centre to every tap, column leaves at an even pitch, local trees delayed to the partitions' latency) was reviewed before it was built into the flow, by a reader who had only the requirements and the plan.
+The reader recomputed the branch lengths, the wire RC and the expected tap spread (9.2 ps at SS and 6.1 ps at FF) and found them consistent, and asked for the changes below before the scripts were adopted.
+The last column gives what the build did with each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35
+
+   * - id
+     - severity
+     - finding
+     - state
+   * - C1
+     - serious
+     - The quarters' and the replay partition's flops sit 31.9 ps apart in mean latency, and a column leaf beside both strips can serve only one. East column against replay flops can reach 140 ps at the bounds.
+     - Open. The fix is one latency target for every partition, with a delay ahead of the replay partition's tap.
+   * - C2
+     - serious
+     - The 650 ps insertion check left out the tap buffer and its wire, and did not say whether the limit is nominal or derated. The east columns are the worst case.
+     - Open. The target script measures the latest flop nominally, from the tap arrival and the partitions' views.
+   * - C3
+     - serious
+     - No hold or OCV analysis across taps and no estimate of hold buffers. The port budgets have no common clock path with the registers they face, so at FF the 5% derates alone open about 40 ps at the west lane inputs against their 30 ps budget.
+     - Open. Hold cells are measured at every stage, and the run records split them by class.
+   * - C4
+     - serious
+     - The columns' delay chains are cells only and the partitions' trees carry wire, so a match at SS drifts by 20 to 28 ps at FF. TT is not given.
+     - Open.
+   * - C5
+     - minor
+     - The folded branches are not balanced by construction: their first split drives one wire and buffer where a column's drives two, and the east flank's last buffer one tap.
+     - Open. As built, the folded branches' second segments are 70.0, 89.8 and 54.9 um, and the taps lie within 16.2 ps at SS before trim.
+   * - C6
+     - minor
+     - The folded routes are not specified by layer and length, and M7 splits cannot run along the horizontal channels.
+     - Open. The router lengthens the branches by 1 to 10%.
+   * - C7
+     - minor
+     - The port registers' spread leaves almost no margin (45.8 ps against 47.6 ps at SS), and TT and FF are not given.
+     - Open. Sign-off's ``clocks`` check measures it at every corner.
+   * - C8
+     - minor
+     - The latency reference points are ambiguous: partition latencies from their pins, column chains from their taps.
+     - Fixed in the target scripts, which count a partition's flops as its tap arrival plus the latencies of its timing view.
+   * - C9
+     - remark
+     - A trim cell is not corner-neutral.
+     - Noted.
+   * - C10
+     - minor
+     - The SRAM clock level's offset is not stated.
+     - Open in the plan. The flow aims each SRAM clock pin ``sram_clock_lead`` ahead of the registers' mean at FF.
+   * - C11
+     - minor
+     - The routing rules are thin: no shielding beside the lane buses, no slew target per level.
+     - Open.
+   * - C12
+     - remark
+     - The FF arrivals cannot be reproduced from the stated wire and cell figures.
+     - Open.
+   * - C13
+     - remark
+     - The middle channel's place is given as 48.6 and as 48.98 um from the centre line.
+     - Open.
+   * - C14
+     - remark
+     - The replay partition's pin, the shared last buffer and the middle channel that drives each folded branch are not stated.
+     - Open.
+   * - C15
+     - remark
+     - The fabric clock's tree and the clock gates in the columns are not described.
+     - Open.

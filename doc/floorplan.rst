@@ -73,9 +73,9 @@ The width then comes from the utilisation of 62%:
    * - SRAMs
      - 2,117 um2
    * - core
-     - 139.536 x 90.720 um
+     - 145.152 x 90.720 um (13,168 um2)
    * - die
-     - 141.264 x 92.880 um
+     - 146.880 x 92.880 um (13,642 um2)
    * - utilisation after placement
      - 63.3%
 
@@ -347,8 +347,11 @@ The constraints are read again after this matching, since port delays count from
 The nets between trunk buffers get a rule of twice the width and spacing on M6 and M7, and every trunk cell, and at the top every cell of the trees, is fixed and kept from repair.
 These nets reach no register, so at the top the clock layer range of routing must start at M6 (``set_routing_layers -clock M6-M7``) to keep them on M6 and M7.
 
-Tap figures come from ``scripts/report_taps.tcl``, one corner a session, written to ``reports/taps_ss.rpt`` and ``reports/taps_ff.rpt`` of the level.
-A partition's flops are its tap arrival plus the insertion that its timing view gives (``min_clock_tree_path`` and ``max_clock_tree_path`` of its clock pin).
+Tap figures come from ``scripts/report_taps.tcl``, one corner a session (``make report-taps``).
+A partition's flops are its tap arrival plus the early and late latencies of its timing view, measured at its clock pin, and the derates are left out, as in the clock target script.
+
+The plan's clock tree section derives the H-tree that is to replace this trunk (``flow/clock_htree.tcl``, chosen by ``clock_distribution`` in the top's settings).
+Its taps lie within 16.2 ps at SS on the placement estimate, but its first detailed route left 23 router violations at the west column, where the trees of three column leaves crowd the boundary of quarters 2 and 3, so the trunk stays until that is mended (``runs/top_clock_htree.rst``).
 
 Floorplan check
 ---------------

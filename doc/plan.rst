@@ -189,8 +189,131 @@ The replay partition is about 137 x 90 um in the middle of its strip, and the st
 Partitions route M1 to M5 with supply pins on M5, the top routes M6 and M7, and M8 and M9 carry power.
 The floorplan note gives the outlines, utilisation and pin plan as built.
 
-The clock enters at the middle of the west edge.
-A scripted H-tree on M6 and M7 runs from the block centre to one tap per partition, with matched taps for the top's own registers, and each partition builds its own tree below its clock pin, with the SRAM clock pins taken from an earlier tree level.
+Clock tree
+----------
+
+The core clock enters at the middle of the west edge and is spread by an H-tree whose branches to every tap have the same buffers and layers, and the same lengths wherever the channels allow.
+The block centre lies over the replay partition, so the centre level stands in the two middle channels, straight north and south of it.
+Two root buffers at the port drive mirrored wires to these channels, about 136 um east on M6 and 48.6 um north or south on M7.
+Each middle channel holds four centre buffers, and each of them drives one branch of 243.4 um.
+
+Four of the eight branches end at the middle of a column half.
+From there the half splits in two at every level, so that its four leaves stand 80.2 um apart and every leaf lies the same wire length from the centre.
+The other four branches serve the partitions and the flanks with the same buffers and the same first branch of 243.4 um, folded back through the channels and columns where their taps lie nearer than a column leaf:
+
+* one branch for each quarter pair, whose last buffer forks to the two quarter taps,
+* one for the replay partition and the west flank,
+* one for the east flank.
+
+The channels leave no place for the folded branches' second segment at exactly 80.2 um on the side from which they follow the column branches, so it is 70.0 um on the quarters' branches, 89.8 um on the replay partition's and 54.9 um on the east flank's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (SLVT)
+     - place
+     - wire to the next level
+   * - root
+     - 2 x ``BUFx24``
+     - at the ``core_clk`` port
+     - about 136 um on M6 and 48.6 um on M7, one to each middle channel
+   * - centre
+     - 2 x 4 ``BUFx24``
+     - middle channels, on the block's centre line
+     - 243.4 um on M6 and M7
+   * - first split
+     - ``BUFx24``
+     - middle of a column half, or the first place of a folded branch
+     - 2 x 80.2 um on M7 (one of 54.9 to 89.8 um on a folded branch)
+   * - second split
+     - ``BUFx24``
+     - a quarter of a column half from its middle, or the last buffer of a folded branch
+     - 2 x 40.1 um on M7
+   * - tap
+     - ``BUFx16f``
+     - column leaf, flank centre, or just off a partition's clock pin
+     - the local tree, or the partition's clock pin
+
+The lengths follow from the core, which is 641.52 um tall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - column half
+     - 320.76 um
+     - half the core height
+   * - leaf pitch and first split
+     - 80.19 um
+     - four leaves to a half, each half split in two twice
+   * - second split
+     - 40.10 um
+     - half the first
+   * - branch
+     - 243.4 um
+     - 132 um from the centre line to a column, and 111.4 um from a middle channel to the middle of a column half
+
+The trunk nets route on M6 and M7 at twice the width and spacing.
+The kit gives M6 11.9 ohm and 0.176 fF per um, and M7 12.5 ohm and 0.147 fF per um, so a branch is about 3.0 kohm and 40 fF, and its wire alone costs about 55 ps by Elmore.
+
+The trunk is matched at the tap buffers' inputs.
+The load there is one buffer input, whatever hangs below the tap, so the arrival at a tap input depends on the trunk alone.
+We expect the arrivals below, as the clock stage times the placed trunk with the kit's layer RC on its routing layers and the cells' delays at each stage's load and slew.
+They are the mean of early and late arrival, with the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input of
+     - SS (ps)
+     - FF (ps)
+   * - root buffers
+     - 29.2
+     - 13.9
+   * - centre buffers
+     - 116.4 to 116.7
+     - 89.0 to 89.5
+   * - first split
+     - 227.0 to 228.5
+     - 183.7 to 185.2
+   * - second split
+     - 281.4 to 286.9
+     - 221.8 to 225.8
+   * - column leaf taps
+     - 321.0 to 322.6
+     - 249.1 to 250.5
+   * - quarter taps
+     - 311.9 to 313.5
+     - 243.1 to 244.5
+   * - replay partition and west flank taps
+     - 319.6 to 319.8
+     - 249.7 to 249.8
+   * - east flank tap
+     - 306.4
+     - 238.4
+
+By construction the tap inputs lie within 16.2 ps at SS and 12.1 ps at FF.
+The folded branches are early, because their first buffers drive one branch where a column buffer drives two and their second segments are shorter, and the east flank's last buffer drives one tap.
+With the exact 80.2 um segments, which the channels allow only on the far side of the pair channels, the spread was 9.2 ps at SS and 6.1 ps at FF.
+Because every branch holds the same cells, a tap matched at SS stays within a few ps at FF.
+
+The router does not keep these lengths.
+On the global routes the branches of 243.4 um came out 246 to 264 um long and the splits of 2 x 80.2 um up to 178 um, and a branch folded across a whole pair channel arrived 50 ps late.
+The taps are therefore matched on a trial global route, where a tap that lies more than 3 ps from the latest gets SLVT delay cells in front of its buffer, from ``BUFx2`` up to ``HB4xp67``.
+The delay cells take up what the trial route adds, and they stay only as good as the final routes follow the trial one.
+Holding every branch to its length needs the router's own length rules on the trunk nets, which the flow does not set yet.
+
+A partition's latest flop arrives at its tap plus the late insertion that its timing view gives (279 ps in the quarter), so the tap must arrive before about 371 ps late at SS to keep insertion within 650 ps.
+The partitions' clock pins stay where they are, because the folded branch reaches the replay partition's tap through the same buffers and within 3 ps of the column leaves.
+
+Every register of a column joins the nearest leaf inside its own fence, and any other register of the top joins the nearest leaf or flank tap.
+Below each such tap a fixed SLVT ``BUFx4`` and a chain of SLVT delay cells bring the mean clock arrival of its registers to the partitions' mean flop latency (250.7 ps in the quarter and 218.8 ps in the replay partition at SS, from their final summaries).
+The west column taps are aimed 15 ps early and the east ones 15 ps late, because the west columns capture the lane inputs, whose hold budget is 30 ps, and the east columns launch the lane outputs, whose hold budget is 0.
+The tree builder then builds each local tree to a skew limit of 30 ps, with the column fences exclusive, and each partition builds its own tree below its clock pin, with the SRAM clock pins taken from an earlier tree level.
+
 Tap arrivals must lie within 15 ps of each other at SS, and insertion must stay within 650 ps.
 
 Verification

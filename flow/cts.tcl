@@ -132,7 +132,7 @@ puts "SRAMS [llength $sram_clocks] clock pins taken off the clock"
 # CLOCK TREE
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_limit]
 if {[llength $partitions] > 0} {
-  source flow/clock_trunk.tcl
+  source flow/clock_$clock_distribution.tcl
   lappend tree_options -clk_nets $::trunk_nets
 }
 # The tree builder keeps a fence's buffers inside it only where the fence is exclusive. Elsewhere

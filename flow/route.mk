@@ -9,8 +9,8 @@ PYTHON_EXE ?= python3
 $(BUILD)/%/pnr/8_cts.odb: $(BUILD)/%/pnr/7_placed.odb flow/cts.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,8_cts,flow/cts.tcl)
 
-# The top builds its own trunk down to the partitions' clock pins.
-$(BUILD)/frb_top/pnr/8_cts.odb: flow/clock_trunk.tcl
+# The top builds its own trunk or H-tree down to the partitions' clock pins.
+$(BUILD)/frb_top/pnr/8_cts.odb: flow/clock_taps.tcl flow/clock_trunk.tcl flow/clock_htree.tcl
 
 $(BUILD)/%/pnr/9_groute.odb: $(BUILD)/%/pnr/8_cts.odb flow/global_route.tcl constraints/%_shift.sdc $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,9_groute,flow/global_route.tcl)

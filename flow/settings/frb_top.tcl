@@ -92,6 +92,10 @@ set long_lane_span 170.0
 set enable_buffer BUFx12f_ASAP7_75t_R
 
 # CLOCK TRUNK
+# The plan's H-tree (htree) is the intended distribution. Its first detailed route left 23 router
+# violations where the west column's trees crowd the quarter 2 and 3 boundary, so the layout keeps
+# the trunk of computed taps (trunk) until that is mended.
+set clock_distribution trunk
 set trunk_clock core_clk
 set trunk_layers M6-M7
 set trunk_buffer BUFx24_ASAP7_75t_SL
@@ -113,6 +117,12 @@ set tree_driver BUFx4_ASAP7_75t_SL   ;# drives a tree from the end of its delay 
 # The west columns capture the lane inputs, whose hold budget is 30 ps, and the east columns launch
 # the lane outputs, whose hold budget is 0, so the one is clocked early and the other late, in ps.
 set tree_offsets {west_column_* -15.0 east_column_* 15.0}
+if {$clock_distribution eq "htree"} {
+  set trunk_wide 1                 ;# twice the width and spacing on the trunk nets
+  set column_leaves 4              ;# evenly spaced leaves in each half of a column, a power of two
+  set trunk_tolerance 3.0
+  set trunk_rounds 20
+}
 
 # CLOCK TREE
 # The trunk routes on M6 and M7, and a lower clock layer let its nets drop to M4, which made the south half late.

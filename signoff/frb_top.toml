@@ -129,6 +129,13 @@ from = ["u_reset_pipe.core_reset_n_q"]
 reason = "fabric copy of the core reset, which ends core-side accesses in an error response"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+to = ["u_quarter0.scan_in"]
+reason = "scan data into quarter 0, whose setup the functional constraints leave out: with scan_en at 0 no flop takes it, as the quarter's equivalence run with scan_en held at 0 proves"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_replay.ring_nonempty"]
 reason = "ring level from the replay partition, synchronised for the interrupt"

@@ -15,7 +15,9 @@ read_db $results/9_groute.odb
 set ::clock_tree_built 1
 read_constraints_on_tree -placement
 set_dont_use [repair_dont_use]
-unset_dont_use $hold_cells
+if {$routed_repair_hold_cells} {
+  unset_dont_use $hold_cells
+}
 set_routing_layers -signal $signal_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 keep_lanes 1
 keep_trunk_routes

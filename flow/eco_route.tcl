@@ -60,6 +60,16 @@ for {set round 1} {$round <= 3} {incr round} {
   set changed 0
   dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
+    # A hold cell that drives a pin over its limit is too weak for its wire, and takes the least
+    # buffer of its family, which the rounds after may step up.
+    if {$master in $hold_cells} {
+      set buffer [[ord::get_db] findMaster [lindex $eco_sizes 0][regsub {^[^_]*} $master {}]]
+      $inst setDoNotTouch 0
+      $inst swapMaster $buffer
+      puts "ECO $name: $master to [$buffer getName]"
+      incr changed
+      continue
+    }
     set index [lsearch -exact $eco_sizes [regsub {_ASAP7_75t_.*$} $master {}]]
     if {$index < 0 || $index == [llength $eco_sizes] - 1} {
       puts "ECO $name ($master) has no larger size"

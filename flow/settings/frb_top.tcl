@@ -67,6 +67,9 @@ set stack_rows 4                   ;# rows of cuts left in each M5 to M8 stack a
 set via_enclosure 0.011            ;# um of metal beyond the kept cuts of a cut-back via, each side along y
 
 # HOLD AT THE PORTS
+# With the hold cells free, the routed repair used them as slew and length buffers on the top's long
+# wires: 15 of them stood more than 20 um from their loads and drove 43 pins over 320 ps at SS.
+set routed_repair_hold_cells 0
 set eco_hold_ports {west_lane*}
 set eco_hold_margin 10
 

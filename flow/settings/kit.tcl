@@ -82,6 +82,7 @@ set enable_buffer ""               ;# gives the scan enable's loads in each fenc
 set setup_margin 10                ;# ps, for the wires still to come
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so the block keeps 10 ps.
 set hold_margin 10
+set routed_repair_hold_cells 1       ;# hold cells free to the repair on the routed database
 set hold_reach 20.0                 ;# um from a hold cell to its loads, beyond which the final summary counts it
 # The delay cells are barred from repair by the *xp* pattern, but they are the cheapest hold cells.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -21,6 +21,11 @@ set block [ord::get_db_block]
 # The partitions' inputs are held to 319.9 ps at TT, which no stage times, and sign-off extracts
 # the routes afresh, so the ECO aims under a tighter limit than the cells' 320 ps.
 set_max_transition $eco_slew_limit [current_design]
+# Sign-off holds clock pins to 60 ps at TT, which no stage here times, so where the level names a
+# limit at SS for them, a clock buffer over it is stepped up like any other driver.
+if {$eco_clock_slew_limit ne ""} {
+  set_max_transition -clock_path $eco_clock_slew_limit [all_clocks]
+}
 # With scan_en held at 0 the scan paths are not timed and their nets get no slew, though sign-off
 # holds them to the limit in every mode.
 unset_case_analysis [get_ports $scan_enable_port]
@@ -30,10 +35,12 @@ unset_case_analysis [get_ports $scan_enable_port]
 # each such pin is made one size larger, and the touched nets are routed again.
 set drc_report $results/reports/10_eco_drc.rpt
 set upsized 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   with_output_to_variable text {report_check_types -max_slew -violators}
   set drivers {}
+  set driven {}
+  set ports {}
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)/(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
       continue
@@ -46,18 +53,47 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
+    # A port that drives a pin over its limit gets a buffer of its own beside it.
+    foreach port [[$iterm getNet] getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        dict set ports [$port getName] [[$iterm getNet] getName]
+      }
+    }
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} {
         dict set drivers [[$other getInst] getName] [$other getInst]
+        dict set driven [[$other getInst] getName] [[$iterm getNet] getName] 1
       }
     }
   }
-  puts "ECO round $round: [dict size $drivers] drivers of pins over their slew limit"
-  if {[dict size $drivers] == 0} {
+  puts "ECO round $round: [dict size $drivers] drivers and [dict size $ports] ports of pins over their slew limit"
+  if {[dict size $drivers] + [dict size $ports] == 0} {
     break
   }
   global_route -start_incremental
   set changed 0
+  dict for {port_name net_name} $ports {
+    if {$eco_split_buffer eq ""} {
+      continue
+    }
+    set net [$block findNet $net_name]
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set box [[$block findBTerm $port_name] getBBox]
+    set place [list [micron [$box xCenter]] [micron [$box yCenter]]]
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $eco_split_buffer -load_pins $loads -location $place \
+      -buffer_name eco_port -net_name eco_port_net]
+    puts "ECO port $port_name: [get_full_name $buffer] at $place"
+    incr changed
+  }
   dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
     # A hold cell that drives a pin over its limit is too weak for its wire, and takes the least
@@ -72,7 +108,44 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set index [lsearch -exact $eco_sizes [regsub {_ASAP7_75t_.*$} $master {}]]
     if {$index < 0 || $index == [llength $eco_sizes] - 1} {
-      puts "ECO $name ($master) has no larger size"
+      # A driver with no larger size, a partition's output among them, has a wire too long for it,
+      # which a buffer halfway to its loads splits in two.
+      if {$eco_split_buffer eq ""} {
+        puts "ECO $name ($master) has no larger size"
+        continue
+      }
+      foreach net_name [dict keys [dict get $driven $name]] {
+        set net [$block findNet $net_name]
+        if {[$net getSigType] eq "CLOCK"} {
+          puts "ECO $name ($master) has no larger size"
+          continue
+        }
+        set loads {}
+        set x 0
+        set y 0
+        set source_x 0
+        set source_y 0
+        foreach iterm [$net getITerms] {
+          lassign [$iterm getAvgXY] found pin_x pin_y
+          if {[$iterm isOutputSignal]} {
+            set source_x $pin_x
+            set source_y $pin_y
+          } elseif {[$iterm isInputSignal]} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+          }
+        }
+        if {[llength $loads] == 0} {
+          continue
+        }
+        set middle [list [micron [expr {($source_x + $x / [llength $loads]) / 2}]] [micron [expr {($source_y + $y / [llength $loads]) / 2}]]]
+        $net setDoNotTouch 0
+        set buffer [insert_buffer -buffer_cell $eco_split_buffer -load_pins $loads -location $middle \
+          -buffer_name eco_split -net_name eco_split_net]
+        puts "ECO $name ($master): $net_name split by [get_full_name $buffer] at $middle"
+        incr changed
+      }
       continue
     }
     set larger [[ord::get_db] findMaster [lindex $eco_sizes $index+1][regsub {^[^_]*} $master {}]]

@@ -70,8 +70,12 @@ set via_enclosure 0.011            ;# um of metal beyond the kept cuts of a cut-
 # With the hold cells free, the routed repair used them as slew and length buffers on the top's long
 # wires: 15 of them stood more than 20 um from their loads and drove 43 pins over 320 ps at SS.
 set routed_repair_hold_cells 0
+# A south register placed 133 um from its clock leaf buffer read 65 ps of clock slew at TT.
+set eco_clock_slew_limit 80
+# Lane and link wires driven by a BUFx24 or a partition's output pin were still over the limit.
+set eco_split_buffer BUFx12f_ASAP7_75t_R
 set eco_hold_ports {west_lane*}
-set eco_hold_margin 10
+set eco_hold_margin 16              ;# sign-off read the west lane inputs about 6 ps worse than the flow
 
 # PLACEMENT
 set place_timing_driven 1

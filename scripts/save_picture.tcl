@@ -22,6 +22,11 @@ if {$stage eq "7_placed"} {
   lappend options -display_option {Layers/M1 false} -display_option {Layers/M2 false}
   set picture placed.png
 } else {
+  # The routed picture leaves the wires out, so that at a small size the partitions, the SRAMs
+  # and the columns stay apart rather than under one colour of metal.
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    lappend options -display_option "Layers/$layer false"
+  }
   set picture routed.png
 }
 save_image -resolution 0.2 {*}$options [file normalize $results/$picture]

@@ -170,7 +170,7 @@ These rows came from building and testing the design, and they are open unless t
    * - S14
      - serious
      - Three pins of the top read up to 418 ps of slew at SS against 320 ps. Hold repair on the routed database had turned ``load_slew20559``, a ``BUFx16f`` that repair had put on an 82 um wire, into an ``HB1xp67``, which then drove the whole wire. The same happened to 4 and 5 repair buffers in the partitions.
-     - Fixed in the flow. Every hold repair runs with ``-skip_size_down``, so it only adds hold cells, and the final summary counts hold cells more than 20 um from a load (``hold_cells_far``). Moving such cells to their loads after repair took the quarter's setup at global route from -4.6 to -168.8 ps, because the weak driver then drove the wire, so the flow does not move them.
+     - Fixed in the flow. Every hold repair runs with ``-skip_size_down``, so it only adds hold cells, and the final summary counts hold cells more than 20 um from a load (``hold_cells_far``). Moving such cells to their loads after repair took the quarter's setup at global route from -4.6 to -168.8 ps, because the weak driver then drove the wire, so the flow does not move them. At the top the routed repair also used hold cells as slew buffers (43 pins over the limit), so there they stay barred, and the ECO splits wires whose driver has no larger size. Three pins stay over the limit on the final layout, on wires that the flow's extraction reads under its aim.
      - final summary of each level; sign-off ``electrical``
    * - S15
      - serious
@@ -190,7 +190,7 @@ These rows came from building and testing the design, and they are open unless t
    * - S18
      - minor
      - Flat timing failed on the top's port paths (setup -62.7 ps, hold -37.4 ps) because its port budgets counted from a register of either level, while the top's sign-off counts them from the top's own registers.
-     - Fixed in the flat timing script, which takes the reference among the top's own registers by the same rule. The remaining setup miss at func SS (-13.0 ps on 35 of the top's output paths) equals the top alone on the flow's SPEF, where sign-off's extraction read +6.3 ps.
+     - Fixed in the flat timing script, which takes the reference among the top's own registers by the same rule. On the final layouts flat timing meets setup (+1.7 ps at func SS) and hold (+10.0 ps at FF) in both modes.
      - ``make flat-timing FLAT_FROM=handoff``; ``make bad-flat-timing``
 
 Review of the clock plan

@@ -64,3 +64,29 @@ There are five chains.
 Chains 0 to 3 are on ``core_clk`` and run through the top's core registers, the four quarters in order and the replay partition.
 Chain 4 is on ``fabric_clk`` and holds the fabric registers.
 In shift mode both clocks run at 10 ns, ``scan_en`` is 1 and the SRAMs are disabled.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, and the block is built for a chip grid that feeds them from a bump array over the block.
+The chip's grid must provide that array as the table gives it, with the block's lower left corner at (0, 0).
+An array at another pitch or phase needs a new M9 pitch or offset in the top's settings and new feed points in its sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - requirement
+   * - pads
+     - 16 um, at x = 29.464 + 43.2 j um (j = 0 to 5) and y = 21.6 + 43.2 k um (k = 0 to 14), 90 in all
+   * - nets
+     - VDD where j + k is even and VSS where it is odd, so the nets alternate along every row and column (45 pads each)
+   * - landing
+     - a VDD pad on the M9 strap under the window from 0.8 to 2.4 um east of its centre, a VSS pad on the one under the window from 0.8 to 2.4 um west of it, each over 12 um of the strap's length (the block's analysis feeds each pad at three points, 6 um apart)
+   * - current
+     - 603 mA on each net at TT on the workload, 13.4 mA a pad on average
+   * - drop
+     - the block's analysis takes the pads as ideal, so the drop of the chip's grid up to the pads comes on top of the block's own
+
+With this array and the present grid, the clock buffers beside the west column lie up to 117 mV (VDD) and 110 mV (VSS) below the pads, far above the 2% that the top has of the 3% budget, and the grid is being reworked (run record on the power grid).
+A denser array would lower only the part in the block's M8 and M9 mesh.

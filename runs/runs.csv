@@ -35,3 +35,9 @@ top_route,2026-12-24,uncommitted,frb_top,detail_route,,,,0,3211,,,stacks cut to 
 top_route,2026-12-24,6c72d03,frb_top,final,-1.6,-1.6,10.1,0,0,,59773,hold stage with FF alone on port paths (385 cells); sign-off hold -5.4 ps at FF
 top_route,2026-12-24,uncommitted,frb_top,final,-27.9,-431.9,10.1,0,0,,61663,hold stage with FF alone, margin 15 ps (2275 cells); setup broken; dropped
 top_route,2026-12-24,23a43a5,frb_top,final,6.3,0.0,3.5,0,0,9477.5,61066,sign-off figures; hold stage on constraints read after extraction (1678 cells); IR 16.8%
+top_closure,2026-12-24,75e8bc9,frb_quarter,final,8.5,0.0,10.1,0,0,7242.1,41666,constraints read on the tree; hold repair without size-down; sign-off setup +29.1 hold +10.1 ps; SIGNOFF PASS
+top_closure,2026-12-24,75e8bc9,frb_replay,final,33.6,0.0,11.1,0,0,6425.3,41275,constraints read on the tree; hold repair without size-down; sign-off setup +39.9 hold +11.0 ps; SIGNOFF PASS
+top_closure,2026-12-24,f3d3578,frb_top,final,2.4,0.0,-1.1,0,0,9110.6,56636,T1: scan chains as in the RTL; hold cells 12.96%; sign-off setup -7.8 hold -4.0 ps; 43 slew pins
+top_closure,2026-12-24,3f44777,frb_top,detail_route,,,,0,23,,,T2: H-tree; groute setup -59.5 hold -41.7 ps; 23 router violations at the west column; stopped
+top_closure,2026-12-24,6c2eda1,frb_top,final,1.3,0.0,9.2,0,0,9280.7,58145,T3/T4: hold cells barred in routed repair; ECO splits and clock limit (94d57c5); hold cells 13.90%
+power_grid,2026-12-24,uncommitted,frb_top,global_route,-198.1,,-16.2,0,,,,grid C (M8 every 5.4 um; M9 4.4 um every 10.8 um) in the layout flow; stopped in detailed route

@@ -136,7 +136,8 @@ $(CI)/check-floorplan.pass: $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass)
 	  { tail -n 20 $(CI)/check-floorplan.log; exit 1; }
 	@touch $@
 
-$(CI)/check-targets-bad.pass: $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass)
+# The flat timing's bad input runs on the routed top's hand-off views.
+$(CI)/check-targets-bad.pass: $(foreach l,$(PNR_LEVELS),$(CI)/route-$(l).pass)
 	$(MAKE) --no-print-directory check-targets-bad > $(CI)/check-targets-bad.log 2>&1 || \
 	  { tail -n 20 $(CI)/check-targets-bad.log; exit 1; }
 	@touch $@

@@ -13,7 +13,7 @@ foreach corner {ss ff} {
 }
 read_db $results/10_hold.odb
 set ::clock_tree_built 1
-read_constraints_on_tree extraction
+read_constraints_on_tree routes
 set_routing_layers -signal $signal_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 set block [ord::get_db_block]
 
@@ -35,8 +35,8 @@ unset_case_analysis [get_ports $scan_enable_port]
 # each such pin is made one size larger, and the touched nets are routed again.
 set drc_report $results/reports/10_eco_drc.rpt
 set upsized 0
-for {set round 1} {$round <= 5} {incr round} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  extract_routes {ss ff}
   with_output_to_variable text {report_check_types -max_slew -violators}
   set drivers {}
   set driven {}
@@ -125,6 +125,7 @@ for {set round 1} {$round <= 5} {incr round} {
         set y 0
         set source_x 0
         set source_y 0
+        set block_loads 0
         foreach iterm [$net getITerms] {
           lassign [$iterm getAvgXY] found pin_x pin_y
           if {[$iterm isOutputSignal]} {
@@ -134,12 +135,21 @@ for {set round 1} {$round <= 5} {incr round} {
             lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             set x [expr {$x + $pin_x}]
             set y [expr {$y + $pin_y}]
+            incr block_loads [[$iterm getInst] isBlock]
           }
         }
         if {[llength $loads] == 0} {
           continue
         }
-        set middle [list [micron [expr {($source_x + $x / [llength $loads]) / 2}]] [micron [expr {($source_y + $y / [llength $loads]) / 2}]]]
+        set x [expr {$x / [llength $loads]}]
+        set y [expr {$y / [llength $loads]}]
+        # Halfway to a partition's pin often lies over the partition, and the legaliser then put the
+        # buffer beside the far edge, 130 um from the pin. A buffer for a partition's pin stands at it.
+        if {$block_loads == 0} {
+          set x [expr {($source_x + $x) / 2}]
+          set y [expr {($source_y + $y) / 2}]
+        }
+        set middle [list [micron $x] [micron $y]]
         $net setDoNotTouch 0
         set buffer [insert_buffer -buffer_cell $eco_split_buffer -load_pins $loads -location $middle \
           -buffer_name eco_split -net_name eco_split_net]
@@ -155,6 +165,7 @@ for {set round 1} {$round <= 5} {incr round} {
     incr changed
   }
   if {$changed == 0} {
+    global_route -end_incremental
     break
   }
   incr upsized $changed
@@ -174,5 +185,38 @@ for {set round 1} {$round <= 5} {incr round} {
   }
 }
 puts "ECO $upsized drivers made larger"
+extract_routes {ss ff}
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# SETUP ON THE ROUTES
+# Paths under the margin get larger or faster cells and buffers, and the clock tree is left alone.
+# A new buffer's wires have no parasitics until the extraction after the route.
+if {$eco_setup_margin ne ""} {
+  set worst [worst_slack -max -scene ss]
+  puts [format "ECO setup %.1f ps at SS" $worst]
+  if {$worst < $eco_setup_margin} {
+    set_dont_use [repair_dont_use]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_pin_swap -skip_last_gasp
+    puts [format "ECO setup %.1f ps at SS after the repair" [worst_slack -max -scene ss]]
+    detailed_placement
+    global_route -end_incremental
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -bottom_routing_layer $signal_bottom_layer \
+      -top_routing_layer $top_layer -verbose 1
+    if {[file exists $drc_report]} {
+      set file [open $drc_report]
+      set violations [regexp -all -line {^\s*violation type:} [read $file]]
+      close $file
+      if {$violations > 0} {
+        write_db $results/10_eco_failed.odb
+        error "$violations router DRC violations after the setup repair, listed in $drc_report"
+      }
+    }
+    extract_routes {ss ff}
+  }
+}
+puts [format "ECO end: setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack -max -scene ss] [worst_slack -min -scene ff]]
+report_check_types -max_slew -violators
 
 save_stage 10_eco

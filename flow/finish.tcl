@@ -13,7 +13,7 @@ foreach corner {ss ff} {
 }
 read_db $results/10_eco.odb
 set ::clock_tree_built 1
-read_constraints_on_tree extraction
+read_constraints_on_tree routes
 set block [ord::get_db_block]
 
 # FILL
@@ -174,10 +174,17 @@ write_verilog -remove_cells $physical_only $results/final.v
 
 # PARASITICS
 # The platform's rules hold a single model, so the SS and FF files carry the same extraction.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {ss ff} {
-  write_spef $results/final_$corner.spef
-  read_spef -corner $corner $results/final_$corner.spef
+if {$extraction_from_def} {
+  extract_routes {ss ff}
+  foreach corner {ss ff} {
+    file copy -force $results/extract.spef $results/final_$corner.spef
+  }
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  foreach corner {ss ff} {
+    write_spef $results/final_$corner.spef
+    read_spef -corner $corner $results/final_$corner.spef
+  }
 }
 
 # REPORTS

@@ -15,7 +15,7 @@ PNR_STAGES := 1_floorplan 2_io 3_scan 4_tap 5_pdn 6_global 7_placed
 .SECONDARY: $(foreach l,$(PNR_LEVELS),$(foreach s,$(PNR_STAGES),$(BUILD)/$(l)/pnr/$(s).odb))
 pnr_env = LEVEL=$(1) RESULTS=$(call pnr_results,$(1)) BUILD=$(BUILD) \
   NETLIST=$(BUILD)/$(1)/synth.v SDC=$(call PNR_SDC,$(1)) \
-  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) LAYOUT_HOOKS=$(PNR_HOOKS)
+  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) LAYOUT_HOOKS=$(PNR_HOOKS) OPENROAD=$(OPENROAD)
 pnr_common = flow/load.tcl flow/settings/kit.tcl flow/settings/$(1).tcl $(call PNR_SDC,$(1)) $(PNR_HOOKS)
 
 # Run one stage and keep its log; on failure show the log's end.

@@ -60,11 +60,35 @@ proc read_constraints_on_tree {parasitics} {
   if {$parasitics eq "extraction"} {
     global platform
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  } elseif {$parasitics eq "routes"} {
+    extract_routes {ss ff}
   } else {
     estimate_parasitics $parasitics
   }
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+}
+
+proc extract_routes {corners} {
+  # With extraction_from_def the routes are written as DEF and extracted by OpenROAD in a session
+  # of its own, as sign-off extracts them, and each corner takes that file.
+  global platform results block_lefs extraction_from_def
+  if {!$extraction_from_def} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    return
+  }
+  set def $results/extract.def
+  set spef $results/extract.spef
+  write_def $def
+  set ::env(DEF) $def
+  set ::env(SPEF) $spef
+  set ::env(BLOCK_LEFS) $block_lefs
+  file delete $spef
+  exec $::env(OPENROAD) -no_init -no_splash -exit -threads $::env(THREADS) flow/extract_def.tcl \
+    >& $results/logs/extract.log
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc far_hold_cells {reach} {

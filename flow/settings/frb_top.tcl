@@ -74,6 +74,12 @@ set routed_repair_hold_cells 0
 set eco_clock_slew_limit 80
 # Lane and link wires driven by a BUFx24 or a partition's output pin were still over the limit.
 set eco_split_buffer BUFx12f_ASAP7_75t_R
+# Sign-off's extraction makes a long straight wire one resistor, and read 420 ps of slew and 20 ps
+# more delay on such wires than the router's own extraction, so the ECO and final stages extract as
+# sign-off does.
+set extraction_from_def 1
+set eco_rounds 8
+set eco_setup_margin 10
 set eco_hold_ports {west_lane*}
 set eco_hold_margin 16              ;# sign-off read the west lane inputs about 6 ps worse than the flow
 

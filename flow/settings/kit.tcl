@@ -91,6 +91,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # Buffer sizes that the ECO on the routed database steps through, smallest first.
 set eco_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
 set eco_slew_limit 295
+set eco_rounds 5
+set eco_setup_margin ""              ;# ps at SS; a setup repair on the routes after the slew rounds, none by default
+set extraction_from_def 0            ;# the ECO and final stages extract the layout as sign-off does
 set eco_clock_slew_limit ""           ;# ps at SS on clock pins, none by default
 set eco_split_buffer ""               ;# splits a wire whose driver has no larger size, none by default
 # Hold at FF in a session of that corner alone, as sign-off reads it, on paths from these ports.

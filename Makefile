@@ -9,6 +9,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/flat.mk
 include flow/route.mk
+include flow/handoff.mk
+include tools/handoff.mk
 include tools/scan.mk
 include tests/verify.mk
 include scripts/targets.mk
@@ -81,7 +83,7 @@ CI_ROUTED := placement,macros,grid,routing,parasitics,slack
 CI_CHECKS := \
   $(foreach l,$(LEVELS),signoff-$(l) synth-$(l) equiv-$(l) early-$(l) equiv-scan-$(l) mutants-$(l) coverage-$(l)) \
   $(foreach l,$(PNR_LEVELS),route-$(l) routed-$(l)) \
-  check-floorplan check-targets-bad scan-shift scan-shift-bad four-state-netlist
+  check-floorplan check-targets-bad scan-shift scan-shift-bad four-state-netlist handoff handoff-bad
 
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI)
@@ -134,6 +136,15 @@ $(foreach l,$(PNR_LEVELS),$(CI)/equiv-scan-$(l).pass): $(CI)/equiv-scan-%.pass: 
 $(CI)/check-floorplan.pass: $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass) $(BUILD)/frb_top/pnr/7_placed.odb
 	$(MAKE) --no-print-directory check-floorplan > $(CI)/check-floorplan.log 2>&1 || \
 	  { tail -n 20 $(CI)/check-floorplan.log; exit 1; }
+	@touch $@
+
+# The hand-off views of every level, and their checks on broken copies.
+$(CI)/handoff.pass: $(foreach l,$(PNR_LEVELS),$(CI)/route-$(l).pass)
+	$(MAKE) --no-print-directory handoff > $(CI)/handoff.log 2>&1 || { tail -n 20 $(CI)/handoff.log; exit 1; }
+	@touch $@
+
+$(CI)/handoff-bad.pass: $(CI)/handoff.pass
+	$(MAKE) --no-print-directory handoff-bad > $(CI)/handoff-bad.log 2>&1 || { tail -n 20 $(CI)/handoff-bad.log; exit 1; }
 	@touch $@
 
 # The flat timing's bad input runs on the routed top's hand-off views.

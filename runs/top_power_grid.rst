@@ -277,7 +277,19 @@ Grid C then ran in the layout flow on the current partitions, constraints and sc
    GROUTE setup WNS -198.1 ps at SS, hold WNS -16.2 ps at FF
 
 The same flow with the previous grid read -59.9 and -73.9 ps at these stages, so grid C costs about 124 ps of setup at global route there, and the run was stopped during detailed routing.
-The layout keeps the previous grid, and the top's drop stays open in ``signoff/pending``.
+
+Grid C was then taken through detailed routing and the repair on the routed database (run T6 of ``runs/top_closure.rst``, the flow of T5 with grid C's settings, from the grid stage at 8 threads).
+The route closed with no router violation, but timing on the extracted routes stayed far out, and the repair's rounds were all undone:
+
+.. code-block:: text
+
+   GROUTE setup WNS -198.1 ps at SS, hold WNS -16.2 ps at FF      setup TNS -7,746.7 ps
+   Routed: setup slack -213.803, total -16840.050, hold slack -17.179, pins at or over limits 6797
+   The rounds end short of the target (setup, hold, limits), since round 14 was undone.
+
+The worst path is again ``south_park_wave[0]`` from ``u_south_regs.park_wave_q[0]``, which the placer puts 272 um north of its port in both grids, and which grid C's global route buffers through 20 small repeaters.
+Thousands of other endpoints miss with it, so the cost is the M6 and M7 tracks that the fourfold stacks take, not that one path.
+The run was stopped after the routed repair, and the layout keeps the previous grid.
 
 Not checked
 -----------

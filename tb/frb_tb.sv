@@ -259,6 +259,20 @@ module frb_tb;
     return request_of(wave, CLASS_LOAD, mask, lanes);
   endfunction
 
+  // Quarters 0 and 1 share line 0 of the page, and quarters 2 and 3 line 2. The given lane of every quarter is left
+  // out of the lane mask, and its word lies on the next line.
+  function automatic west_t paired_request(logic [5:0] wave, logic [PAGE_BITS-1:0] page, int missing);
+    logic [LANE_VECTOR_BITS-1:0] lanes;
+    logic [31:0] mask;
+    int line;
+    for (int lane = 0; lane < LANES; lane++) begin
+      line = (lane / (2 * QUARTER_LANES)) * 2 + ((lane % QUARTER_LANES == missing) ? 1 : 0);
+      lanes[lane*LANE_BITS +: LANE_BITS] = make_lane({page, 12'(line * 128 + lane * 4)});
+      mask[lane] = (lane % QUARTER_LANES) != missing;
+    end
+    return request_of(wave, CLASS_LOAD, mask, lanes);
+  endfunction
+
   function automatic west_t follower(logic [5:0] wave);
     return request_of(wave, random_access(), random_mask(), lanes_random(0));
   endfunction
@@ -486,9 +500,20 @@ module frb_tb;
     end
   endtask
 
-  // The wave logs a fault and a one-line follower, and the handler releases it. Returns the cycle of the first slot
-  // request after the release write.
-  task automatic park_and_release(logic [5:0] wave, logic [PAGE_BITS-1:0] mapped, output int marker);
+  function automatic bit presented_in(int cycle);
+    for (int other = frb_ref_model::request_count - 1; other >= 0 && other > frb_ref_model::request_count - 20; other--) begin
+      if (frb_ref_model::requests[other].present == cycle) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The wave logs a fault and a follower on four lines, and the handler releases it. Returns the cycle of the first
+  // slot request after the release write, and whether the coalescer presented a request in that cycle.
+  // The follower has four lines because at 16 lanes per cycle a one-line follower leaves in a slot that is empty
+  // anyway, and the slots requested for it then fall 6 to 4 cycles before the release pulse, where followers are due.
+  task automatic park_and_release(logic [5:0] wave, logic [PAGE_BITS-1:0] mapped, output int marker, output bit phase);
     int id;
     int count;
     logic [PAGE_BITS-1:0] page;
@@ -496,11 +521,12 @@ module frb_tb;
     unmap_page(page, 1'b1);
     count = frb_ref_model::releases.size();
     send(fault_request(wave, page), id);
-    send(request_of(wave, random_access(), random_mask(), lanes_one_line(mapped)), id);
+    send(request_of(wave, random_access(), '1, lanes_stride(mapped, 12'h000, 16)), id);
     while (frb_ref_model::releases.size() == count) begin
       @(posedge core_clk);
     end
     first_slot_request(frb_ref_model::cycle_of(frb_ref_model::releases[count].accept_ns), marker);
+    phase = presented_in(marker);
   endtask
 
   // Presents a request lead core cycles before the core-side write access starts, and resolves the request's page
@@ -730,8 +756,12 @@ module frb_tb;
     bit ok;
     bit error;
     bit aborted;
+    logic [4:0] long_slot;
+    logic [4:0] short_slot;
     make_pools(32, 0);
     exclude_waves(9, 11);
+    exclude_waves(32, 32);
+    exclude_waves(48, 48);
     background_percent = 100;
     u_coalescer.background = 1'b1;
     service_off();
@@ -796,6 +826,11 @@ module frb_tb;
     send_quietly(handover_request(6'd11, mapped_pool[2], 1, '{-1, 0, 1, 2}));
     send_quietly(handover_request(6'd11, mapped_pool[3], 0, '{0, 1, -1, 1}));
     send_quietly(handover_request(6'd11, mapped_pool[4], 2, '{-1, -1, 0, 1}));
+
+    // quarter pairs on one line each, with one lane of every quarter left out on the next line
+    for (int missing = 1; missing < QUARTER_LANES; missing++) begin
+      send_quietly(paired_request(6'd11, mapped_pool[5 + missing], missing));
+    end
     wait_sent();
     service_on();
     wait_released(6'd11, 0, 4000);
@@ -836,6 +871,32 @@ module frb_tb;
       collect(2, 3000, reports);
       wait_released(6'd11, since, 3000);
     end
+
+    // Wave 48 logs 97 lines in four entries and is released first. Wave 32, released next, reads its one entry and
+    // waits in the drain set while wave 48's lines issue, so wave 48 is unparked while wave 32 is in that set.
+    since = core_cycle;
+    page = fresh_page();
+    other_page = fresh_page();
+    unmap_page(page, 1'b1);
+    unmap_page(other_page, 1'b1);
+    send(fault_request(6'd48, page), id);
+    for (int index = 0; index < 3; index++) begin
+      send_quietly(request_of(6'd48, CLASS_LOAD, '1, lanes_stride(mapped_pool[index], 12'h000, 128)));
+    end
+    send(fault_request(6'd32, other_page), id);
+    collect(2, 3000, reports);
+    foreach (reports[index]) begin
+      resolve_report(reports[index]);
+      if (report_wave(reports[index]) == 6'd48) begin
+        long_slot = report_slot(reports[index]);
+      end else begin
+        short_slot = report_slot(reports[index]);
+      end
+    end
+    release_slot(long_slot);
+    release_slot(short_slot);
+    wait_released(6'd48, since, 3000);
+    wait_released(6'd32, since, 3000);
     finish_test();
   endtask
 
@@ -1081,11 +1142,13 @@ module frb_tb;
     int trial;
     int release_cycle;
     int marker;
-    int lead;
+    bit phase;
+    int lead [2];
     int first;
     int offset;
     bit covered [-6:8];
     bit complete;
+    bit held;
     int since;
     logic [63:0] reports [$];
     logic [63:0] more [$];
@@ -1112,30 +1175,32 @@ module frb_tb;
     wait_released(6'd7, 0, 6000);
 
     // followers planned in every cycle from 5 before to 6 after the release pulse
-    // The wave logs two one-line requests and every free slot is filled, so the replay runs in the slots that the
-    // block asks for, and the pulse comes a fixed number of cycles after the first slot request that follows the
-    // release write. The first trial measures that lead and the next plans its followers from it.
+    // The wave logs the same two requests in every trial and every free slot is filled, so the replay runs in the
+    // slots that the block asks for, and the pulse comes a fixed number of cycles after the first slot request that
+    // follows the release write. The first trial measures that lead and later trials plan their followers from it.
+    // At 16 lanes per cycle the lead also depends on whether that slot request falls on a filled slot or on one of
+    // the slots that the coalescer leaves empty in between, so each of the two phases has its own lead.
     background_percent = 100;
     u_handler.policy = u_handler.POLICY_SLOT;
-    lead = -1;
+    lead = '{-1, -1};
     complete = 1'b0;
-    for (trial = 0; trial < 6 && !complete; trial++) begin
+    for (trial = 0; trial < 10 && !complete; trial++) begin
       release_cycle = frb_ref_model::last_release_cycle[8];
-      park_and_release(6'd8, mapped_pool[trial], marker);
-      if (lead >= 0) begin
+      park_and_release(6'd8, mapped_pool[trial], marker, phase);
+      if (lead[phase] >= 0) begin
         first = -5;
         while (first < 6 && covered[first]) begin
           first++;
         end
         for (offset = first; offset <= 6; offset += BEATS) begin
-          void'(u_coalescer.push(follower(6'd8), marker + lead + offset));
+          void'(u_coalescer.push(follower(6'd8), marker + lead[phase] + offset));
         end
       end
       wait_released(6'd8, release_cycle + 1, 3000);
       core_wait(12);
       release_cycle = frb_ref_model::last_release_cycle[8];
-      if (lead < 0) begin
-        lead = release_cycle - marker;
+      if (lead[phase] < 0) begin
+        lead[phase] = release_cycle - marker;
       end
       for (int other = frb_ref_model::request_count - 1; other >= 0 && other > frb_ref_model::request_count - 100; other--) begin
         if (frb_ref_model::requests[other].wave == 6'd8) begin
@@ -1159,13 +1224,27 @@ module frb_tb;
     end
 
     // a follower in the cycle before that window is captured and holds the release back
-    release_cycle = frb_ref_model::last_release_cycle[8];
-    park_and_release(6'd8, mapped_pool[trial], marker);
-    void'(u_coalescer.push(follower(6'd8), marker + lead - 6));
-    wait_released(6'd8, release_cycle + 1, 3000);
-    if (frb_ref_model::last_release_cycle[8] <= marker + lead) begin
-      frb_ref_model::fail($sformatf("release of wave 8 in cycle %0d despite a capture in the cycle of its decision",
-                                    frb_ref_model::last_release_cycle[8]));
+    held = 1'b0;
+    for (int attempt = 0; attempt < 3 && !held; attempt++) begin
+      release_cycle = frb_ref_model::last_release_cycle[8];
+      park_and_release(6'd8, mapped_pool[trial + attempt], marker, phase);
+      if (lead[phase] >= 0) begin
+        void'(u_coalescer.push(follower(6'd8), marker + lead[phase] - 6));
+      end
+      wait_released(6'd8, release_cycle + 1, 3000);
+      core_wait(12);
+      if (lead[phase] < 0) begin
+        lead[phase] = frb_ref_model::last_release_cycle[8] - marker;
+      end else begin
+        held = 1'b1;
+        if (frb_ref_model::last_release_cycle[8] <= marker + lead[phase]) begin
+          frb_ref_model::fail($sformatf("release of wave 8 in cycle %0d despite a capture in the cycle of its decision",
+                                        frb_ref_model::last_release_cycle[8]));
+        end
+      end
+    end
+    if (!held) begin
+      frb_ref_model::fail("no trial with a known lead for a follower in the cycle of the release decision");
     end
 
     // the release of a later fault lands as the replay reaches that fault and stops there

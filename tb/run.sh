@@ -16,7 +16,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 
-out=build/bench
+out=${BUILD:-build}/bench
 mkdir -p "$out/logs"
 period=0.952
 
@@ -56,6 +56,7 @@ runs=(
   "32 +test=both_resets"
   "32 +test=random +seed=$seed"
   "16 +test=workload"
+  "16 +test=append"
 )
 
 # A run listed in tb/misses is a known miss: it must fail, and it is counted apart.

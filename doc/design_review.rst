@@ -192,6 +192,31 @@ These rows came from building and testing the design, and they are open unless t
      - Flat timing failed on the top's port paths (setup -62.7 ps, hold -37.4 ps) because its port budgets counted from a register of either level, while the top's sign-off counts them from the top's own registers.
      - Fixed in the flat timing script, which takes the reference among the top's own registers by the same rule. On the final layouts flat timing meets setup (+1.7 ps at func SS) and hold (+10.0 ps at FF) in both modes.
      - ``make flat-timing FLAT_FROM=handoff``; ``make bad-flat-timing``
+   * - S19
+     - serious
+     - The top's ECO aimed every pin under 295 ps of slew on the router's extraction, and sign-off still read 420 ps at ``load_slew20762/A`` and setup -2.0 ps on ``core_rst_n``. The router cuts a long straight wire into 50 ohm pieces; sign-off extracts the layout read back from DEF in OpenROAD, which makes the same wire one 2.7 kohm resistor with its capacitance at the ends. Totals agree, delays and slews at the far end do not.
+     - Fixed for the top: its ECO and final stages write DEF and extract it with OpenROAD as sign-off does, and repair slew and setup on that. Sign-off then read every setup and hold item met (+19.7 ps, +2.4 ps) and one slew pin (329 ps, S23). The partitions keep the router's extraction and pass their own runs.
+     - ``extraction_from_def`` in the top's settings; ``runs/top_closure.rst`` (Extraction)
+   * - S20
+     - minor
+     - The GDS merge moves each mirrored block by its height, because the layout reader placed FS blocks with their origin at the DEF location when it did not find the block's LEF. With an absolute build path it finds the LEF and places them right, and the merge then moves quarters 1 and 3 one height too high.
+     - Open. CI and ``make`` use the relative path, and ``make handoff`` fails on a misplaced partition (seen once on the absolute path). The merge should place blocks from the DEF's own locations.
+     - ``make handoff`` (GDS check), ``make handoff-bad``
+   * - S21
+     - serious
+     - A denser top grid (M8 each net every 5.4 um, stacks at every crossing) that read 5.2% of static drop on the old routes was taken through routing: its stacks take about a sixth of the M6 tracks that the lane wires cross the columns on, and setup ended at -213.8 ps after the routed repair.
+     - Open. The top's drop stays at 16.9% (pending). Stacks must be placed where the lane wires leave M6 and M7 room, or the lane wires kept off the stack rows.
+     - ``runs/top_power_grid.rst``
+   * - S22
+     - minor
+     - With sign-off's extraction in the hold stage too, its repair put a hold cell on a 70 um wire into a west lane register, and setup fell to -219.6 ps.
+     - The hold stage keeps the router's extraction and a 16 ps margin, and sign-off read +2.4 ps of hold on the final layout.
+     - run T5b in ``runs/top_closure.rst``
+   * - S23
+     - minor
+     - The ECO's setup repair runs after its last slew round, and the cells it sized up loaded ``load_slew25134/A`` to 329.2 ps against 320 ps.
+     - Open (pending). One slew round after the setup repair mends it; not run on the final layout.
+     - sign-off's electrical check
 
 Review of the clock plan
 ------------------------

@@ -35,8 +35,34 @@ Runs
    * - T4
      - T3 with the ECO of commit 94d57c5 (clock pins held to 80 ps at SS, wires split where the driver has no larger size, port hold margin 16 ps)
      - flow: setup +1.3 ps, hold +9.2 ps, hold cells 13.90%, 58,145 cells. Sign-off timing reports: setup -2.0 ps at func SS (``core_rst_n`` to ``u_east_column.lane_reset_n_q[0]``), hold +1.8 ps at FF, 3 pins over the slew limit at SS (worst 420 ps on a 303 um wire from a ``BUFx24`` that the flow's extraction reads under its aim); equivalence and crossings pass
+   * - T5
+     - T4 from its hold stage, with the ECO and final stages extracting as sign-off does (commit f98f9ed, section Extraction)
+     - flow, on sign-off's extraction: setup +6.7 ps, hold +3.5 ps, hold cells 13.89%, 58,152 cells. Sign-off's whole run with ``--record`` (``runs/signoff_frb_top.txt``): SIGNOFF OPEN, 26 checks pass, setup +19.7 ps and hold +2.4 ps over every mode and corner, DRC clean on the default draw and on ``--seed 2``; open: IR 16.9% and 15.4%, port skew 57.7 ps, one clock pin at 66.5 ps at TT, one pin over the slew limit at SS (``load_slew25134/A``, 329.2 ps)
+   * - T6
+     - T5's flow with grid C of ``runs/top_power_grid.rst``, from the grid stage
+     - routed with no router violation, but setup -213.8 ps (TNS -16,840 ps) after the routed repair, whose rounds were all undone; stopped
 
 The ECO's split buffers land where the legaliser finds room, up to 70 um from the wire's middle where the middle lies over a partition.
+
+T4's whole run with ``--record`` (its verdict lines are in the history of ``runs/signoff_frb_top.txt``, commit 9017c67) ended SIGNOFF OPEN: DRC on the default draw of windows, LVS, equivalence, the RTL check, gate-level runs, mutants and crossings pass, and ir, slack, clocks and electrical stay open as their pending rows say.
+
+Extraction
+----------
+
+Sign-off read setup and slew worse than the flow on long wires.
+Its extraction runs in OpenROAD on the layout read back from DEF, which makes a long straight wire one resistor with its capacitance at the ends, while the router's own extraction cuts the same wire into a ladder of 50 ohm pieces:
+
+.. code-block:: text
+
+   router:    86 resistors, 3,904 ohm, 61.7 fF    load_slew20762/A  289.7 ps at SS
+   sign-off:  21 resistors, 3,916 ohm, 63.8 fF    load_slew20762/A  420.5 ps at SS  (one of them 2,697.9 ohm)
+
+Totals agree, so neither extraction is wrong, but only sign-off's counts.
+The same difference put the core reset's path to the east column 20 ps later in sign-off than in the flow (T4: +7.6 ps in the flow, -2.0 ps in sign-off).
+With ``extraction_from_def`` the top's ECO and final stages now write DEF, extract it with OpenROAD in a session of their own as sign-off does, and read that SPEF for both corners.
+A DEF read back into the router and extracted there still gave the ladder, so the router's extraction can't stand in for this step.
+The ECO then runs up to eight slew rounds, a buffer that splits a wire into a partition's pin stands at the pin (halfway put it beyond the far edge of quarter 1, 130 um from the pin), and a setup repair at a 10 ps margin follows, with sizing and buffers but no clock changes.
+The hold stage keeps the router's extraction: with sign-off's, its repair put a hold cell on a 70 um wire into ``u_west_column.west_lane_q[910]`` and setup fell to -219.6 ps, so that trial (T5b) was stopped.
 
 Before and after
 ----------------
@@ -47,30 +73,45 @@ Before and after
    * - figure
      - before (commit 23a43a5)
      - T4
+     - T5 (final)
    * - setup / hold, sign-off (ps)
      - +6.3 / +3.5
-     - -2.0 / +1.8 (timing reports of the group run)
-   * - pins over the slew limit at SS
+     - -2.0 / +1.8 (whole run)
+     - +19.7 ps / +2.4 ps (whole run)
+   * - pins over the slew limit at SS, sign-off
      - 3
      - 3
+     - 1
+   * - clock pins over 60 ps at TT, sign-off
+     - not read
+     - 1 (66.6 ps)
+     - 1 (66.5 ps)
    * - equivalence, RTL check of quarter 0's scan inputs
      - fail
-     - pass (equivalence; RTL check in the group run)
+     - pass
+     - pass
    * - hold cells, share of cell area
      - 16.98%
      - 13.90%
+     - 13.89%
    * - cells of the top
      - 61,066
      - 58,145
+     - 58,152
    * - tap spread at SS / latest flop
      - 55.1 / 663.6 ps
-     - 39.8 / 647.0 ps
+     - 39.8 / 647.0 ps (router's extraction)
+     - 41.6 / 663.2 ps (sign-off's extraction)
    * - flat timing, func SS setup / FF hold
      - -62.7 / -37.4 ps
      - +1.7 / +10.0 ps
+     - +5.7 / +1.5 ps
+
+T5's clock figures are read on the extraction that sign-off uses, which prices the long clock wires slower than the router's, so its latest flop is 16 ps later than T4's on the same trees.
 
 Not checked
 -----------
 
-* No whole sign-off run of the top on T4; its check groups ran separately (``runs/signoff_frb_top.txt``), and the DRC group with one seed only.
+* The DRC group ran on the default draw of windows in each whole run and with one more draw (``--seed 2``) on T5; no third draw was run.
 * The H-tree and the denser power grid are not in this layout.
+* The hold stage still judges on the router's extraction, so its margin (16 ps) covers the difference to sign-off by experience, not by construction.

@@ -41,6 +41,9 @@ Runs
    * - T6
      - T5's flow with grid C of ``runs/top_power_grid.rst``, from the grid stage
      - routed with no router violation, but setup -213.8 ps (TNS -16,840 ps) after the routed repair, whose rounds were all undone; stopped
+   * - T7
+     - study on T5's hold stage: three more slew rounds after the ECO's setup repair, and clock pins held to 60 ps at SS instead of 80
+     - the first slew round found 119 drivers over their limits (most of them clock buffers under the 60 ps aim) and its route left 63 router violations; stopped, so the clock pin at 66.5 ps at TT and the slew pin at 329.2 ps stay open
 
 The ECO's split buffers land where the legaliser finds room, up to 70 um from the wire's middle where the middle lies over a partition.
 

@@ -37,7 +37,7 @@ Runs
      - flow: setup +1.3 ps, hold +9.2 ps, hold cells 13.90%, 58,145 cells. Sign-off timing reports: setup -2.0 ps at func SS (``core_rst_n`` to ``u_east_column.lane_reset_n_q[0]``), hold +1.8 ps at FF, 3 pins over the slew limit at SS (worst 420 ps on a 303 um wire from a ``BUFx24`` that the flow's extraction reads under its aim); equivalence and crossings pass
    * - T5
      - T4 from its hold stage, with the ECO and final stages extracting as sign-off does (commit f98f9ed, section Extraction)
-     - flow, on sign-off's extraction: setup +6.7 ps, hold +3.5 ps, hold cells 13.89%, 58,152 cells. Sign-off's whole run with ``--record`` (``runs/signoff_frb_top.txt``): SIGNOFF OPEN, 26 checks pass, setup +19.7 ps and hold +2.4 ps over every mode and corner, DRC clean on the default draw and on ``--seed 2``; open: IR 16.9% and 15.4%, port skew 57.7 ps, one clock pin at 66.5 ps at TT, one pin over the slew limit at SS (``load_slew25134/A``, 329.2 ps)
+     - flow, on sign-off's extraction: setup +6.7 ps, hold +3.5 ps, hold cells 13.89%, 58,152 cells. Sign-off's whole run with ``--record`` (``runs/signoff_frb_top.txt``): SIGNOFF OPEN, 26 checks pass, setup +19.7 ps and hold +2.4 ps over every mode and corner, DRC clean on the default draw and on ``--seed 2`` and ``--seed 3``; open: IR 16.9% and 15.4%, port skew 57.7 ps, one clock pin at 66.5 ps at TT, one pin over the slew limit at SS (``load_slew25134/A``, 329.2 ps)
    * - T6
      - T5's flow with grid C of ``runs/top_power_grid.rst``, from the grid stage
      - routed with no router violation, but setup -213.8 ps (TNS -16,840 ps) after the routed repair, whose rounds were all undone; stopped
@@ -115,6 +115,6 @@ T5's clock figures are read on the extraction that sign-off uses, which prices t
 Not checked
 -----------
 
-* The DRC group ran on the default draw of windows in each whole run and with one more draw (``--seed 2``) on T5; no third draw was run.
+* The DRC group ran on the default draw of windows in each whole run and with two more draws (``--seed 2``, ``--seed 3``) on T5, 1,092 of the die's 1,820 windows in all, if no window repeats between draws (not checked).
 * The H-tree and the denser power grid are not in this layout.
 * The hold stage still judges on the router's extraction, so its margin (16 ps) covers the difference to sign-off by experience, not by construction.

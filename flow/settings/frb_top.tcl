@@ -72,6 +72,10 @@ set via_enclosure 0.011            ;# um of metal beyond the kept cuts of a cut-
 set routed_repair_hold_cells 0
 # A south register placed 133 um from its clock leaf buffer read 65 ps of clock slew at TT.
 set eco_clock_slew_limit 80
+# Sign-off holds the registers' clock pins to 60 ps at TT, where they read about 6% less than at SS.
+# A leaf wire that long gets a clock buffer halfway.
+set eco_clock_sink_slew_limit 60
+set eco_clock_split_buffer BUFx12f_ASAP7_75t_SL
 # Lane and link wires driven by a BUFx24 or a partition's output pin were still over the limit.
 set eco_split_buffer BUFx12f_ASAP7_75t_R
 # Sign-off's extraction makes a long straight wire one resistor, and read 420 ps of slew and 20 ps

@@ -96,6 +96,8 @@ set eco_setup_margin ""              ;# ps at SS; a setup repair on the routes a
 set extraction_from_def 0            ;# the ECO and final stages extract the layout as sign-off does
 set eco_clock_slew_limit ""           ;# ps at SS on clock pins, none by default
 set eco_split_buffer ""               ;# splits a wire whose driver has no larger size, none by default
+set eco_clock_sink_slew_limit ""     ;# ps at SS on registers' clock pins, none by default
+set eco_clock_split_buffer ""         ;# buffer halfway along such a register's clock wire
 # Hold at FF in a session of that corner alone, as sign-off reads it, on paths from these ports.
 set eco_hold_ports {}
 set eco_hold_margin 5

@@ -48,15 +48,27 @@ $(foreach l,$(LEVELS),early-$(l)): early-%: $(BUILD)/%/pnr/7_placed.odb
 views: $(foreach l,$(LEVELS),final-$(l))
 
 # WHOLE SIGN-OFF
-# Every level from its RTL to GDS, then the sign-off command on each, one at a time and the
-# partitions first, then the project's own checks of what sign-off doesn't measure.
+# Every level from its RTL to GDS, then the sign-off command on each, then the project's own
+# checks of what sign-off doesn't measure. One whole run at a time: the partitions first, each as
+# soon as its own views are built (with -j, while the top is still in layout), the top last.
+# 'make release' runs the same with the release bars, under which no check may stay open.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?= --record
+signoff_after = $(if $(filter frb_replay,$(1)),signoff-run-frb_quarter,$(if $(filter frb_top,$(1)),signoff-run-frb_replay))
 
-signoff: views
-	@status=0; for level in $(PNR_PARTITIONS) frb_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --record > $(BUILD)/signoff_$$level.log 2>&1; \
-	  tail -n 2 $(BUILD)/signoff_$$level.log; \
-	  grep -q "^SIGNOFF \(PASS\|OPEN\)" $(BUILD)/signoff_$$level.log || status=1; \
+.PHONY: release $(foreach l,$(LEVELS),signoff-run-$(l))
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+
+# Each run leaves its verdict in its log; a level that fails does not stop the others.
+$(foreach l,$(LEVELS),signoff-run-$(l)): signoff-run-%: final-% | $$(call signoff_after,$$*)
+	@rm -f $(BUILD)/signoff_$*.log
+	-$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$*.log 2>&1
+	@tail -n 2 $(BUILD)/signoff_$*.log
+
+signoff: $(foreach l,$(LEVELS),signoff-run-$(l))
+	@status=0; for level in $(LEVELS); do \
+	  grep -q "^SIGNOFF \(PASS\|OPEN\)" $(BUILD)/signoff_$$level.log || { echo "$$level: not signed off"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan check-targets scan-shift four-state-netlist equiv-scan \
 	  flat-timing FLAT_FROM=handoff || status=1; \

@@ -16,6 +16,43 @@ def lef_macros(paths):
     return names
 
 
+# DEF orientation as KLayout's rotation in quarter turns and mirror at the x axis.
+ORIENTATIONS = {"N": (0, False), "S": (2, False), "FS": (0, True), "FN": (2, True)}
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                match = re.match(r"\s*MACRO\s+(\S+)", line)
+                if match:
+                    macro = match.group(1)
+                match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+                if match and macro:
+                    sizes[macro] = (float(match.group(1)), float(match.group(2)))
+    return sizes
+
+
+def def_blocks(path, blocks):
+    # Components of the named macros, in microns.
+    units = 1000.0
+    placements = []
+    pattern = re.compile(r"\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    with open(path) as def_file:
+        for line in def_file:
+            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if match:
+                units = float(match.group(1))
+                continue
+            match = pattern.match(line)
+            if match and match.group(2) in blocks:
+                name, macro, x, y, orientation = match.groups()
+                placements.append((name, macro, int(x) / units, int(y) / units, orientation))
+    return placements
+
+
 def copy_cell(target_layout, target, source_layout, source, pending):
     # Shapes layer by layer, then the instances, whose cells are made where the target lacks them.
     for index in source_layout.layer_indexes():
@@ -75,18 +112,35 @@ def main():
                 pending.discard(source.name)
         print(f"{path}: {len(pending)} cells still without a layout")
 
-    # MIRRORED BLOCKS
-    # The DEF reader puts a block placed FS with its origin at the DEF location instead of its lower
-    # left corner, which drops the copy by its own height. Each block instance is moved so that its
-    # lower left corner, with the block's real layout, lies at the DEF location again.
+    # HARDENED BLOCKS
+    # The DEF reader places a block by its LEF view where it finds one, and where it does not (a
+    # relative LEF path counts from the DEF's folder) it puts an FS block with its origin at the DEF
+    # location. Each block instance is therefore placed again from the DEF's own location and
+    # orientation, with the block's size from its LEF.
+    sizes = lef_sizes(args.lef)
+    placements = def_blocks(args.def_file, args.block)
+    found = 0
     for instance in list(top.each_inst()):
-        if layout.cell(instance.cell_index).name not in args.block:
-            continue
-        location = instance.trans.disp
-        corner = instance.bbox().p1
-        if corner != location:
-            instance.transform(db.Trans(location - corner))
-            print(f"moved {layout.cell(instance.cell_index).name} at {location} by {location - corner}")
+        if layout.cell(instance.cell_index).name in args.block:
+            instance.delete()
+            found += 1
+    if found != len(placements):
+        print(f"{found} block instances in the layout, {len(placements)} in the DEF's components", file=sys.stderr)
+        return 1
+    for name, macro, x, y, orientation in placements:
+        if macro not in sizes:
+            print(f"{name}: no SIZE for {macro} in the LEF files", file=sys.stderr)
+            return 1
+        if orientation not in ORIENTATIONS:
+            print(f"{name}: orientation {orientation} not handled", file=sys.stderr)
+            return 1
+        width, height = sizes[macro]
+        rotation, mirror = ORIENTATIONS[orientation]
+        turn = db.DTrans(rotation, mirror, 0, 0)
+        corner = (turn * db.DBox(0, 0, width, height)).p1
+        trans = db.DTrans(rotation, mirror, x - corner.x, y - corner.y)
+        top.insert(db.DCellInstArray(layout.cell_by_name(macro), trans))
+        print(f"placed {name} ({macro}) at {x:g} {y:g} {orientation}")
 
     allowed = re.compile(args.empty)
     missing = sorted(name for name in pending if not allowed.search(name))

@@ -51,14 +51,15 @@ views: $(foreach l,$(LEVELS),final-$(l))
 # Every level from its RTL to GDS, then the sign-off command on each, then the project's own
 # checks of what sign-off doesn't measure. One whole run at a time: the partitions first, each as
 # soon as its own views are built (with -j, while the top is still in layout), the top last.
-# 'make release' runs the same with the release bars, under which no check may stay open.
+# 'make release' runs the same with the release bars, under which no check may stay open. Sign-off
+# records no figures in a release run: it compares them with runs/signoff.csv.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?= --record
 signoff_after = $(if $(filter frb_replay,$(1)),signoff-run-frb_quarter,$(if $(filter frb_top,$(1)),signoff-run-frb_replay))
 
 .PHONY: release $(foreach l,$(LEVELS),signoff-run-$(l))
 release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # Each run leaves its verdict in its log; a level that fails does not stop the others.
 $(foreach l,$(LEVELS),signoff-run-$(l)): signoff-run-%: final-% | $$(call signoff_after,$$*)

@@ -71,7 +71,7 @@ signoff: $(foreach l,$(LEVELS),signoff-run-$(l))
 	@status=0; for level in $(LEVELS); do \
 	  grep -q "^SIGNOFF \(PASS\|OPEN\)" $(BUILD)/signoff_$$level.log || { echo "$$level: not signed off"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory check-floorplan check-targets scan-shift four-state-netlist equiv-scan \
+	$(MAKE) -k --no-print-directory check-floorplan check-targets scan-shift four-state-netlist equiv-scan \
 	  flat-timing FLAT_FROM=handoff || status=1; \
 	exit $$status
 

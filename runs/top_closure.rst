@@ -44,6 +44,12 @@ Runs
    * - T7
      - study on T5's hold stage: three more slew rounds after the ECO's setup repair, and clock pins held to 60 ps at SS instead of 80
      - the first slew round found 119 drivers over their limits (most of them clock buffers under the 60 ps aim) and its route left 63 router violations; stopped, so the clock pin at 66.5 ps at TT and the slew pin at 329.2 ps stay open
+   * - T8
+     - study on T5's hold stage: registers' clock pins over 60 ps at SS get a clock buffer halfway along their leaf wire (the tree's own inputs keep the 80 ps aim), and three slew rounds after the setup repair
+     - flow: setup +11.2 ps, hold +3.6 ps, no router violation in any round. Read with OpenROAD on T8's final SPEF at SS and TT: ``u_south_regs.release_wave_q[1]`` no longer over (its wire split by ``eco_clock_split81872`` at 126.4, 71.0 um; the worst register clock pin left is 52.5 ps at TT), but ``load_slew25134/A`` at 359.4 ps (SS) and 348.3 ps (TT), fed by a split buffer from the second round after the repair over a 130 um route that detours on M6 and M7, and still over after the third; not taken to sign-off
+   * - T9 (release 1.0)
+     - T8 with the slew rounds after the setup repair run until no driver changes (commit 238d1c2), built from a fresh clone of commit 0353cb3 by ``make release``
+     - flow: setup +11.2 ps, hold +3.6 ps, 58,160 cells, hold cells 13.89%. Sign-off's release run (``runs/release_1_0_frb_top.txt``): SIGNOFF FAIL, 27 checks pass, setup +19.7 ps and hold +2.6 ps over every mode and corner, clock slew met at every register pin, DRC clean on the default draw; failed: IR 16.9% and 15.4%, port skew 57.2 ps, and ``load_slew25134/A`` at 343.5 ps (SS), 329.2 ps (TT) and 322.0 ps (FF). The five rounds after the repair split that wire three times, and each split buffer was legalised beside the last one, in the channel between quarters 0 and 1, since the wire's middle lies over quarter 1 (review S23). Own checks: flat hold -0.3 ps at FF on ``east_lane[2387]``, tap spread 39.7 ps, insertion 662.8 ps, the west column 131.2 ps from quarter 3 (the split clock wire, review S24)
 
 The ECO's split buffers land where the legaliser finds room, up to 70 um from the wire's middle where the middle lies over a partition.
 
@@ -76,39 +82,48 @@ Before and after
    * - figure
      - before (commit 23a43a5)
      - T4
-     - T5 (final)
+     - T5
+     - T9 (release 1.0)
    * - setup / hold, sign-off (ps)
      - +6.3 / +3.5
      - -2.0 / +1.8 (whole run)
      - +19.7 ps / +2.4 ps (whole run)
+     - +19.7 / +2.6 (release run)
    * - pins over the slew limit at SS, sign-off
      - 3
      - 3
      - 1
+     - 1 (343.5 ps; over at TT and FF too)
    * - clock pins over 60 ps at TT, sign-off
      - not read
      - 1 (66.6 ps)
      - 1 (66.5 ps)
+     - 0
    * - equivalence, RTL check of quarter 0's scan inputs
      - fail
+     - pass
      - pass
      - pass
    * - hold cells, share of cell area
      - 16.98%
      - 13.90%
      - 13.89%
+     - 13.89%
    * - cells of the top
      - 61,066
      - 58,145
      - 58,152
+     - 58,160
    * - tap spread at SS / latest flop
      - 55.1 / 663.6 ps
      - 39.8 / 647.0 ps (router's extraction)
      - 41.6 / 663.2 ps (sign-off's extraction)
+     - 39.7 / 662.8 ps
    * - flat timing, func SS setup / FF hold
      - -62.7 / -37.4 ps
      - +1.7 / +10.0 ps
      - +5.7 / +1.5 ps
+     - +8.5 / -0.3 ps
 
 T5's clock figures are read on the extraction that sign-off uses, which prices the long clock wires slower than the router's, so its latest flop is 16 ps later than T4's on the same trees.
 
@@ -116,5 +131,7 @@ Not checked
 -----------
 
 * The DRC group ran on the default draw of windows in each whole run and with two more draws (``--seed 2``, ``--seed 3``) on T5, 1,092 of the die's 1,820 windows in all, if no window repeats between draws (not checked).
+* T9 had the DRC group on the default draw only, in the release run; its other draws were not rerun.
 * The H-tree and the denser power grid are not in this layout.
+* T9 is not better than T5 on every count: it mends the clock slew pin, but the slew pin that the extra rounds were meant to mend got worse, flat hold lost 1.8 ps, and the west column moved 22 ps further from quarter 3. The release takes T9, since only it passes sign-off's clock check; the flow change for the slew pin needs the placement fix of review S23.
 * The hold stage still judges on the router's extraction, so its margin (16 ps) covers the difference to sign-off by experience, not by construction.

@@ -200,7 +200,7 @@ These rows came from building and testing the design, and they are open unless t
    * - S20
      - minor
      - The GDS merge moves each mirrored block by its height, because the layout reader placed FS blocks with their origin at the DEF location when it did not find the block's LEF. With an absolute build path it finds the LEF and places them right, and the merge then moves quarters 1 and 3 one height too high.
-     - Open. CI and ``make`` use the relative path, and ``make handoff`` fails on a misplaced partition (seen once on the absolute path). The merge should place blocks from the DEF's own locations.
+     - Fixed. The merge deletes each block instance that the reader made and places it again from its DEF component (location and orientation) and its LEF size. On layout T5 it gives the same instances, transforms and shapes with the relative and with an absolute build path.
      - ``make handoff`` (GDS check), ``make handoff-bad``
    * - S21
      - serious
@@ -215,8 +215,13 @@ These rows came from building and testing the design, and they are open unless t
    * - S23
      - minor
      - The ECO's setup repair runs after its last slew round, and the cells it sized up loaded ``load_slew25134/A`` to 329.2 ps against 320 ps.
-     - Open (pending). One slew round after the setup repair mends it; not run on the final layout.
-     - sign-off's electrical check
+     - Open (pending). The slew rounds now run again after the setup repair, and they show the cause: the buffer stands in the channel between quarter 1 and the replay partition, and its driver in the channel between quarters 0 and 1, 130 um away across quarter 1, on a route that detours on M6 and M7. A split buffer has no site between them, so the legaliser put each one beside the last, and the pin ended at 343.5 ps in the ECO's own reading. The buffer or its driver must move so that the wire no longer crosses a partition, or the wire must go straight on M7.
+     - sign-off's electrical check; layout T9 in ``runs/top_closure.rst``
+   * - S24
+     - minor
+     - The tree builder hung ``u_south_regs.release_wave_q[1]`` alone on a leaf buffer 133 um away, and sign-off read 66.5 ps of clock slew at its pin at TT against 60 ps. A larger leaf buffer does not help, since the wire's own resistance sets the slew.
+     - Fixed in the ECO. A register clock pin over 60 ps at SS gets a clock buffer halfway along its leaf wire, while the tree's own inputs keep their 80 ps aim, and sign-off's clock slew check passes in the release run. The buffer makes the register 24 ps later (621.8 to 645.9 ps at SS), which puts the west column 131.2 ps from quarter 3 against the 120 ps target (pending row ``column_skew``). Moving the register to a leaf buffer of its own column stretch would mend both.
+     - sign-off's clock check; layouts T8 and T9 in ``runs/top_closure.rst``
 
 Review of the clock plan
 ------------------------

@@ -11,7 +11,7 @@ Pins
 
 The signal pins lie in the die margin of their edge, on M4 on the west and east edges and on M5 on the north and south edges.
 Pins run north to south on the west and east edges and west to east on the north and south edges, and the bits of a bus follow in ascending order in that direction.
-The positions are pin centres in the final layout (runs T4 and T5 of ``runs/top_closure.rst`` share them).
+The positions are pin centres in the final layout (runs T4, T5 and T9 of ``runs/top_closure.rst`` share them).
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ The two are asynchronous, and all crossings between them are inside the block.
 
 The port budgets of the top count from one reference register whose clock arrives nearest the mean over the top's own registers.
 The chip's clock tree must therefore deliver each clock to its pin earlier than to the neighbours' registers by that mean arrival, since the external delays of the specification assume that both ends are clocked together.
-The figures below are from the final summary of the top's layout (stage ``11_final`` of run T5, on the extraction that sign-off uses), as the mean of early and late arrival with the 5% derates, over the top's own registers.
+The figures below are from the final summary of the top's layout (stage ``11_final`` of run T9, release 1.0, on the extraction that sign-off uses), as the mean of early and late arrival with the 5% derates, over the top's own registers.
 
 .. list-table::
    :header-rows: 1
@@ -84,31 +84,31 @@ The figures below are from the final summary of the top's layout (stage ``11_fin
      - spread
    * - ``core_clk``
      - SS
-     - 605.1 ps
-     - 649.4 ps
-     - 101.9 ps
+     - 604.6 ps
+     - 649.0 ps
+     - 101.5 ps
    * - ``core_clk``
      - FF
-     - 419.8 ps
-     - 460.6 ps
-     - 102.7 ps
+     - 419.4 ps
+     - 460.2 ps
+     - 102.3 ps
    * - ``fabric_clk``
      - SS
-     - 317.6 ps
-     - 322.3 ps
-     - 24.6 ps
+     - 317.7 ps
+     - 322.9 ps
+     - 24.9 ps
    * - ``fabric_clk``
      - FF
-     - 220.7 ps
-     - 225.2 ps
-     - 21.3 ps
+     - 220.9 ps
+     - 225.5 ps
+     - 21.4 ps
 
 The insertion changes by 185 ps between SS and FF on ``core_clk``, so a neighbour whose own insertion scales differently sees the difference as skew at one corner, and the chip's clock uncertainty must cover it.
-The hand-off constraints put the ``core_clk`` reference register at 604.0 ps at SS and 421.0 ps at FF (section Hand-off constraints).
+The hand-off constraints put the ``core_clk`` reference register at 603.1 ps at SS and 420.7 ps at FF (section Hand-off constraints).
 The Liberty views of the top carry the minimum and maximum clock tree paths of both clocks, so chip-level timing takes the insertion from them.
 
 Inside the block ``core_clk`` runs from a trunk to 17 taps: one at each partition's clock pin, one for each column stretch and one for each flank of the replay strip.
-The tap report of the final layout (``runs/taps_top_routed.txt``, run T5, nominal delays without derates) gives:
+The tap report of the final layout (``runs/taps_top_routed.txt``, run T9, nominal delays without derates) gives:
 
 .. list-table::
    :header-rows: 1
@@ -117,28 +117,28 @@ The tap report of the final layout (``runs/taps_top_routed.txt``, run T5, nomina
      - SS
      - FF
    * - quarters' clock pins
-     - 329.5 to 335.3 ps
-     - 219.8 to 227.7 ps
+     - 329.1 to 335.1 ps
+     - 219.5 to 227.6 ps
    * - replay partition's clock pin
      - 322.3 ps
      - 216.2 ps
    * - west column stretches
-     - 302.2 to 321.6 ps
-     - 215.8 to 240.4 ps
+     - 299.6 to 321.6 ps
+     - 215.8 to 239.7 ps
    * - east column stretches
-     - 293.7 to 324.7 ps
-     - 215.1 to 234.1 ps
+     - 295.4 to 324.7 ps
+     - 215.0 to 233.7 ps
    * - flanks of the replay strip
      - 319.5 to 323.6 ps
      - 213.4 to 213.9 ps
    * - spread of all taps
-     - 41.6 ps
-     - 27.0 ps
+     - 39.7 ps
+     - 26.3 ps
    * - flops of both levels, earliest to latest
-     - 450.7 to 663.2 ps
-     - 292.7 to 468.9 ps
+     - 450.7 to 662.8 ps
+     - 292.7 to 468.6 ps
 
-The latest flop sets the block's insertion at 663.2 ps at SS, 13 ps over its 650 ps limit (a known miss, below).
+The latest flop sets the block's insertion at 662.8 ps at SS, 13 ps over its 650 ps limit (a known miss, below).
 The taps themselves are the block's concern, and their spread is a known miss (below).
 
 Hand-off constraints
@@ -358,15 +358,15 @@ The pads do not carry equal currents. The west column alone draws 48 mW, and 7.5
 Known limitations
 -----------------
 
-* The design is not signed off. The top's whole sign-off run on the final layout (run T5, ``runs/signoff_frb_top.txt``) leaves static IR drop, clock port skew and slew, and one pin's slew open, and the misses below stand in the pending list of the sign-off configuration.
+* The design is not signed off. In the release run (release 1.0, layout T9, ``runs/release_1_0.rst``) the top fails on static IR drop, clock port skew and one pin's slew, and the misses below stand in the pending list of the sign-off configuration.
 * One-line replay entries replay at about 0.44 lines per empty slot at best, because a hold buffer is busy for about nine cycles from its read to the issue of its line and there are four of them (review row S8, open). The bench's replay run reads 0.844 by its own definition, which counts the slots offered while grouped work waits. Each replayed one-line entry can therefore cost the coalescer about 2.3 empty slots.
 * Static IR drop at the top reads 16.9% (VDD) and 15.4% (VSS) against the top's 2%, worst at a clock buffer of the west column near quarter 0. The drop lies in the M8 and M9 mesh, the M5 straps, the stacks and the rails. A denser mesh read 5.2% and 5.9% on the old routes, but taken through routing it lost 214 ps of setup, so it is not in the layout. A denser bump array would lower only the part of the drop in the M8 and M9 mesh.
-* The top's port registers spread 57.7 ps (60.0 ps at TT, 61.9 ps at FF) from their mean at SS against 47.6 ps. The west column is clocked early and the east column late by design, and the column trees spread under each tap.
-* ``u_south_regs.release_wave_q[1]``, 133 um from its clock leaf buffer, reads 66.5 ps of clock slew at TT against 60 ps.
-* ``load_slew25134/A`` reads 329.2 ps of slew at SS against 320 ps; TT and FF pass.
-* The taps spread over 41.6 ps at SS against 15 ps, and the latest flop arrives at 663.2 ps against 650 ps (``runs/taps_top_routed.txt``).
+* The top's port registers spread 57.2 ps (59.5 ps at TT, 61.5 ps at FF) from their mean at SS against 47.6 ps. The west column is clocked early and the east column late by design, and the column trees spread under each tap.
+* ``load_slew25134/A`` reads 343.5 ps of slew at SS (329.2 ps at TT, 322.0 ps at FF) against 320 ps.
+* The taps spread over 39.7 ps at SS against 15 ps, and the latest flop arrives at 662.8 ps against 650 ps (``runs/taps_top_routed.txt``).
+* Flat timing of both levels misses hold by 0.3 ps at FF on the output ``east_lane[2387]``, whose budget is 0 ps (``runs/flat_routed.txt``).
 * Hold cells take 13.89% of the top's cell area against 7% (``runs/targets_routed.txt``), mostly at the west lane inputs and east lane outputs.
-* Skew between the east column and quarters 0, 1 and 3 reads 127.4, 131.8 and 120.1 ps against 120 ps (flat, ``runs/targets_routed.txt``). By the partitions' views, quarters 1 and 2, both flanks and the east column's stretch beside the replay partition also read 123.6 to 136.1 ps against the replay partition.
+* Skew between the east column and quarters 0, 1 and 3 reads 127.1, 131.6 and 122.3 ps, and between the west column and quarter 3 131.2 ps, against 120 ps (flat, ``runs/targets_routed.txt``). By the partitions' views, quarters 1 and 2, both flanks and the east column's stretch beside the replay partition also read 123.5 to 135.9 ps against the replay partition.
 * Scan chains 0 to 3 enter quarter 0 straight from their ports, with no register of the top between. The tester's timing meets a flop of quarter 0 directly, across the whole of quarter 0 from the north edge to its inner edge, in shift (timing reports of the top's group run on T4: setup +6328.6 ps at SS, hold +179.1 ps at FF). In functional mode their setup is false and only their hold is timed.
 * The bump array is an assumption of the block, as the power section says, and the feed points lie on the straps of the present floorplan and must move with them.
 * The SRAM views are typical only, so the timing figures of paths through an SRAM are estimates, derated by 10%.

@@ -298,3 +298,52 @@ The last column gives what the build did with each finding.
      - remark
      - The fabric clock's tree and the clock gates in the columns are not described.
      - Open.
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check leaves these mutants uncaught in the release run (release 1.0).
+Each was applied by hand to the RTL and run through all eleven bench runs at 32 lanes per cycle (``runs/mutant_survivors.rst``).
+None is caught, and the reason below says why no port of the block can show it, or what test would be needed.
+The design is not changed for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 35 57
+
+   * - id
+     - survivor
+     - why no port shows it
+   * - M1
+     - quarter 18: ``!rst_n`` inverted in the enable of ``g_lane[0].u_lane.u_fill_gate``
+     - At 32 lanes per cycle the line summary reads ``fill_line`` only in the cycle after a hold buffer load, when both designs hold the word of that load. At 16 lanes the 16-lane bench runs fail on it, but the check simulates its 32-lane netlist for every bench.
+   * - M2
+     - quarter 23: bit 23 of the reset value of ``grp_line``
+     - The regrouping link reads ``grp_line`` only while it leads and ``grp_line_valid`` is set; its reset clears the lead a cycle ahead, and the quarter's first cycle out of reset overwrites the value.
+   * - M3
+     - quarter 109: ``mask_pending_q`` loses its reset
+     - The replay partition sends ``mask_valid`` a cycle ahead of every ``ecc_valid``, which sets the register again, and a core reset drops both halves of a pair together.
+   * - M4
+     - replay partition 20: bit 0 of the reset value of a wave list head
+     - A head is read only while the wave's ``nonempty`` bit is set, and the append that sets it writes the head in the same cycle.
+   * - M5
+     - replay partition 91: ``scan_q[2]`` stuck at 1 in the sequencer
+     - It only changes which parked wave the scan visits next; every wave that can replay also gets a ready pulse, so a replay moves by a few cycles, and the interface leaves the order of released waves free.
+   * - M6
+     - replay partition 97: ``!rst_n`` stuck at 0 in the enable of a slot's tag gate
+     - A tag is loaded at every look-up that can allocate its slot and is read only while the slot is held; the reset load only gives the flops a known value.
+   * - M7
+     - top 4: ``u_replay.u_hold_buffers.busy_q[0]`` stuck at 0 in ``free_buffers``
+     - Every transfer and report still completes; only run ``replay``'s figure drops (0.607 against 0.844 lines per slot), and the specification gives no bound for that workload that the bench could hold. A bound or a cycle model of the hold buffers would catch it.
+   * - M8
+     - top 21: ``u_replay.u_fault_table.held_last_q[30]`` inverted
+     - Slot 30's copy of the ring's write pointer then follows the pointer while the slot is free; no report of a slot is written before the slot shows as held, so every report reads back void exactly when it would.
+   * - M9
+     - top 97: ``u_replay.stage_rst_n_q`` stuck at 1 in the reset of ``release_wave_q``
+     - The pipe shifts zeros during a core reset, and the top's south registers leave reset a cycle ahead of the replay partition, by when the pipe holds zeros.
+   * - M10
+     - top 103: ``u_replay.prefer_report_q`` stuck at 0
+     - A replay read then wins nearly every empty slot that a report read also waits for; both complete, run ``replay`` gives the same figure, and the specification leaves that order free.
+   * - M11
+     - top 107: the reset value of ``u_replay.u_ecc_count.entry_q`` stuck at 1
+     - The queue's entries are read only while its count is above zero, and each is written by the push that counts it.

@@ -144,4 +144,4 @@ Not run or not checked
 * ``make release`` stops starting new jobs when one of the own checks fails, so ``check-floorplan`` and ``scan-shift`` did not run inside it; both were run afterwards in the same clone and passed (end of ``runs/release_1_0_checks.txt``). The own checks now run with ``-k``.
 * The DRC group ran on the default draw of windows (364 of 1,820); T5, whose layout differs from T9 only by the ECO, was also clean on ``--seed 2`` and ``--seed 3``. No other draw was run on T9.
 * ``make handoff`` ran in the same clone after the release and passed (exit 0): the merged GDS holds every partition where the DEF places it, the flat netlist links with 266,134 leaf cells and none without a Liberty cell, each SDC reads back with no constraint missing, and each of the flat netlist's three modules is proved equal to its RTL with ``scan_en`` at 0.
-* The release's figures are not in ``runs/signoff.csv``; a whole run of the top with ``--record`` on the same layout followed it.
+* The release's figures are not in ``runs/signoff.csv``. A whole run of the top with ``--record`` on the same layout followed it (``runs/signoff_frb_top.txt``): SIGNOFF OPEN with the same figures (setup +19.7 ps, hold +2.6 ps), and its rows replace T5's. The partitions' rows are those of their whole runs, which the release run matched.

@@ -49,7 +49,7 @@ Runs
      - flow: setup +11.2 ps, hold +3.6 ps, no router violation in any round. Read with OpenROAD on T8's final SPEF at SS and TT: ``u_south_regs.release_wave_q[1]`` no longer over (its wire split by ``eco_clock_split81872`` at 126.4, 71.0 um; the worst register clock pin left is 52.5 ps at TT), but ``load_slew25134/A`` at 359.4 ps (SS) and 348.3 ps (TT), fed by a split buffer from the second round after the repair over a 130 um route that detours on M6 and M7, and still over after the third; not taken to sign-off
    * - T9 (release 1.0)
      - T8 with the slew rounds after the setup repair run until no driver changes (commit 238d1c2), built from a fresh clone of commit 0353cb3 by ``make release``
-     - flow: setup +11.2 ps, hold +3.6 ps, 58,160 cells, hold cells 13.89%. Sign-off's release run (``runs/release_1_0_frb_top.txt``): SIGNOFF FAIL, 27 checks pass, setup +19.7 ps and hold +2.6 ps over every mode and corner, clock slew met at every register pin, DRC clean on the default draw; failed: IR 16.9% and 15.4%, port skew 57.2 ps, and ``load_slew25134/A`` at 343.5 ps (SS), 329.2 ps (TT) and 322.0 ps (FF). The five rounds after the repair split that wire three times, and each split buffer was legalised beside the last one, in the channel between quarters 0 and 1, since the wire's middle lies over quarter 1 (review S23). Own checks: flat hold -0.3 ps at FF on ``east_lane[2387]``, tap spread 39.7 ps, insertion 662.8 ps, the west column 131.2 ps from quarter 3 (the split clock wire, review S24)
+     - flow: setup +11.2 ps, hold +3.6 ps, 58,160 cells, hold cells 13.89%. Sign-off's release run (``runs/release_1_0_frb_top.txt``): SIGNOFF FAIL, 27 checks pass, setup +19.7 ps and hold +2.6 ps over every mode and corner, clock slew met at every register pin, DRC clean on the default draw; failed: IR 16.9% and 15.4%, port skew 57.2 ps, and ``load_slew25134/A`` at 343.5 ps (SS), 329.2 ps (TT) and 322.0 ps (FF). The eight rounds after the repair upsized its drivers five times and split the wire three times, and each split buffer was legalised beside the last one, in the channel between quarters 0 and 1, since the wire's middle lies over quarter 1 (review S23). Own checks: flat hold -0.3 ps at FF on ``east_lane[2387]``, tap spread 39.7 ps, insertion 662.8 ps, the west column 131.2 ps from quarter 3 (the split clock wire, review S24)
 
 The ECO's split buffers land where the legaliser finds room, up to 70 um from the wire's middle where the middle lies over a partition.
 

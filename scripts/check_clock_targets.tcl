@@ -368,9 +368,9 @@ foreach target $targets {
 
     skew {
       # SKEW WITHIN A PARTITION
-      # Flops only, below the partition's clock pin, or below the clock port at its own level. The
-      # SRAM clock pins are taken from an earlier tree level on purpose, and their lead is printed
-      # beside the figure.
+      # Every clock sink below the partition's clock pin, or below the clock port at its own level:
+      # flops and each SRAM clock pin. The SRAM pins' own window is printed beside the figure,
+      # since they come from an earlier tree level.
       if {$scope eq "flat"} {
         set groups $flops_by_owner
         set names [dict keys $partition_taps]
@@ -378,25 +378,27 @@ foreach target $targets {
         set groups [dict create $scope $flops]
         set names [list $scope]
       }
-      set leads {}
+      set sram_groups {}
       foreach pin $srams {
-        dict lappend leads [expr {$scope eq "flat" ? [owner $pin] : $scope}] [late_arrival $pin]
+        dict lappend sram_groups [expr {$scope eq "flat" ? [owner $pin] : $scope}] $pin
       }
       foreach name $names {
         if {![dict exists $groups $name]} {
           error "no flop of $name is clocked by core_clk"
         }
         set tap [expr {$scope eq "flat" ? [dict get $partition_taps $name] : [get_ports core_clk]}]
-        lassign [window $tap [dict get $groups $name]] early late
+        set group_flops [dict get $groups $name]
+        set group_srams [expr {[dict exists $sram_groups $name] ? [dict get $sram_groups $name] : {}}]
+        lassign [window $tap [concat $group_flops $group_srams]] early late
         set note ""
-        if {[dict exists $leads $name]} {
-          set times [dict get $leads $name]
-          set mean [expr {([tcl::mathop::+ {*}$times]) / [llength $times]}]
-          set note [format ", SRAM clock pins at %.1f ps on average" $mean]
+        if {[llength $group_srams] > 0} {
+          lassign [window $tap $group_srams] sram_early sram_late
+          set note [format ", SRAM clock pins from %.1f to %.1f ps" $sram_early $sram_late]
         }
         verdict [expr {$late - $early <= $skew_limit}] [format \
-          "skew of %s %.1f ps at %s (limit %.0f ps) over %d flops, from %.1f to %.1f ps%s" \
-          $name [expr {$late - $early}] $corner $skew_limit [llength [dict get $groups $name]] $early $late $note]
+          "skew of %s %.1f ps at %s (limit %.0f ps) over %d flops and %d SRAM clock pins, from %.1f to %.1f ps%s" \
+          $name [expr {$late - $early}] $corner $skew_limit [llength $group_flops] [llength $group_srams] \
+          $early $late $note]
       }
     }
 

@@ -107,13 +107,13 @@ bad-taps: $(foreach p,$(TARGET_PARTITIONS),$(BUILD)/$(p)/pnr/views.done)
 	  DESIGN=tests/cases/frb_top_bad_taps.def SDC=tests/cases/clock_targets_bad.sdc PARASITICS=placement \
 	  TAP_NETS='$(TAP_NETS)' TARGETS=taps,scripts/check_clock_targets.tcl,'tap spread')
 
-# Both levels as small netlists without layout: quarter 1 two delay cells late, and one replay
-# flop a delay cell behind the others.
+# Both levels as small netlists without layout: quarter 1 two delay cells late, one replay flop a
+# delay cell behind the others, and each quarter's SRAM a delay cell behind its flops.
 bad-clock-flat:
 	$(call expect_failure,clock_flat,$(targets_env) SCOPE=flat TOP=frb_top CORNER=SS \
 	  NETLISTS=tests/cases/frb_top_bad_skew.v SPEFS= PARASITICS=none SDC=tests/cases/clock_targets_bad.sdc \
 	  TARGETS="insertion skew neighbours",scripts/check_clock_targets.tcl,'skew of u_replay' \
-	  'skew between flops of u_quarter0 and u_quarter1')
+	  'skew of u_quarter0' 'skew between flops of u_quarter0 and u_quarter1')
 
 # Flat timing of the routed levels with an east budget that the top can't meet. The session must
 # fail at the two east ports that carry it.

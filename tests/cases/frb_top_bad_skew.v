@@ -1,10 +1,15 @@
 module frb_quarter (core_clk);
   input core_clk;
   wire clock_leaf;
+  wire clock_sram;
 
   BUFx4_ASAP7_75t_R clock_root (.A(core_clk), .Y(clock_leaf));
   DFFHQNx1_ASAP7_75t_R stage_q_0 (.CLK(clock_leaf));
   DFFHQNx1_ASAP7_75t_R stage_q_1 (.CLK(clock_leaf));
+
+  // the SRAM a delay cell behind the flops
+  HB4xp67_ASAP7_75t_R sram_delay (.A(clock_leaf), .Y(clock_sram));
+  fakeram_256x128 log_ram (.clk(clock_sram));
 endmodule
 
 module frb_replay (core_clk);

@@ -69,7 +69,7 @@ The last column names the bench run, model or flow run that shows the fix, and t
    * - R11
      - serious
      - Each quarter's 1,104 SRAM inputs need 50 ps of hold, about five buffers each, which is 7.3% of its cell area.
-     - The SRAM clock pins come from an earlier tree level, about 25 ps ahead of their data registers at FF.
+     - The SRAM clock pins come from an earlier tree level, about 25 ps ahead of their data registers at FF in the quarter. The replay partition's three SRAMs are set 10 ps ahead at SS, so that they stay inside its 60 ps skew window.
      - hold-buffer share after the clock tree and after routing
    * - R12
      - serious
@@ -138,7 +138,7 @@ These rows came from building and testing the design, and they are open unless t
      - top global and detailed route, ``10_route`` summary
    * - S8
      - minor
-     - One-line entries replay at about 0.44 lines per empty slot at best, because a hold buffer is busy for about nine cycles from its read to the issue of its line, against the four cycles that the plan assumed.
+     - One-line entries replay at about 0.44 lines per core cycle at best (with the west port idle, per empty slot too), because a hold buffer is busy for about nine cycles from its read to the issue of its line, against the four cycles that the plan assumed.
      - Open. The rate is stated in the plan. More hold buffers or a shorter read-to-issue path would raise it.
      - ``FIGURE replay_lines_per_slot`` in bench run ``replay``
    * - S9
@@ -277,7 +277,7 @@ The last column gives what the build did with each finding.
    * - C10
      - minor
      - The SRAM clock level's offset is not stated.
-     - Open in the plan. The flow aims each SRAM clock pin ``sram_clock_lead`` ahead of the registers' mean at FF.
+     - Open in the plan. The flow aims each SRAM clock pin ``sram_clock_lead`` ahead of the registers' mean at ``sram_clock_corner`` (quarter 25 ps at FF, replay partition 10 ps at SS).
    * - C11
      - minor
      - The routing rules are thin: no shielding beside the lane buses, no slew target per level.

@@ -164,15 +164,16 @@ if {[llength $partitions] > 0} {
 
 # SRAM CLOCK LEVEL
 # Each SRAM gets a buffer beside its clock pin, fed from the tree net whose arrival, with the
-# wire to the buffer, comes nearest to sram_clock_lead ahead of the registers' mean at FF. Near
-# nets are preferred. The choice is then corrected by the measured arrival until it is within 5 ps.
+# wire to the buffer, comes nearest to sram_clock_lead ahead of the registers' mean at the corner
+# sram_clock_corner. Near nets are preferred. The choice is then corrected by the measured arrival
+# until it is within 5 ps.
 if {[llength $sram_clocks] > 0} {
   if {[llength [all_clocks]] != 1} {
     error "the SRAM clock level needs exactly one clock, not [llength [all_clocks]]"
   }
   estimate_parasitics -placement
   set clock [get_name [lindex [all_clocks] 0]]
-  set target [expr {[mean_clock_arrival $clock ff] - $sram_clock_lead}]
+  set target [expr {[mean_clock_arrival $clock $sram_clock_corner] - $sram_clock_lead}]
 
   # tree nets below the SRAMs' own clock net, through buffers only, with their drivers' arrival
   set tree_nets {}
@@ -188,16 +189,17 @@ if {[llength $sram_clocks] > 0} {
       set next [[$inst findITerm Y] getNet]
       if {$next ne "NULL"} {
         lassign [$inst getLocation] x y
-        dict set tree_nets [$next getName] [list [clock_arrival $clock [get_pins [$inst getName]/Y] ff] [micron $x] [micron $y]]
+        dict set tree_nets [$next getName] [list [clock_arrival $clock [get_pins [$inst getName]/Y] $sram_clock_corner] [micron $x] [micron $y]]
         lappend queue $next
       }
     }
   }
-  puts [format "SRAM CLOCK target %.1f ps at FF, %d tree nets" $target [dict size $tree_nets]]
+  puts [format "SRAM CLOCK target %.1f ps at %s, %d tree nets" $target [string toupper $sram_clock_corner] \
+    [dict size $tree_nets]]
 
-  set wire_delay 0.3                 ;# ps per um from the tree net to the buffer
+  set wire_delay [dict get {ff 0.3 ss 0.5} $sram_clock_corner]     ;# ps per um from the tree net to the buffer
   set distance_weight 0.2            ;# ps of cost per um, so that a near net wins a close call
-  set buffer_delay 35.0              ;# ps at FF, buffer and wire up to the SRAM clock pin
+  set buffer_delay [dict get {ff 35.0 ss 58.0} $sram_clock_corner]  ;# ps, buffer and wire up to the SRAM clock pin
   set sram_buffers {}
   foreach sram $sram_clocks {
     set name [lindex $sram 0]
@@ -233,7 +235,7 @@ if {[llength $sram_clocks] > 0} {
     set moved 0
     foreach pair $sram_buffers {
       lassign $pair name buffer
-      set miss [expr {[clock_arrival $clock [get_pins $name/clk] ff] - $target}]
+      set miss [expr {[clock_arrival $clock [get_pins $name/clk] $sram_clock_corner] - $target}]
       set input [get_pins $buffer/A]
       set current [get_full_name [get_nets -of_objects $input]]
       puts [format "SRAM CLOCK pass %d %s on %s, %+.1f ps from target" $pass $name $current $miss]
@@ -347,10 +349,10 @@ close $summary
 set report $results/reports/8_cts.rpt
 set out [open $report w]
 if {[llength $sram_clocks] > 0} {
-  set mean [mean_clock_arrival $clock ff]
-  puts $out [format "SRAM clock pins at FF, registers' mean %.1f ps:" $mean]
+  set mean [mean_clock_arrival $clock $sram_clock_corner]
+  puts $out [format "SRAM clock pins at %s, registers' mean %.1f ps:" [string toupper $sram_clock_corner] $mean]
   foreach sram $sram_clocks {
-    set arrival [clock_arrival $clock [get_pins [lindex $sram 0]/clk] ff]
+    set arrival [clock_arrival $clock [get_pins [lindex $sram 0]/clk] $sram_clock_corner]
     puts $out [format "  %-50s %7.1f ps, %5.1f ps ahead" [lindex $sram 0] $arrival [expr {$mean - $arrival}]]
   }
 }

@@ -47,5 +47,7 @@ set place_density 0.65
 
 # CLOCK TREE
 # The SRAM clock pins hang on an earlier level of the tree, ahead of their data registers,
-# since every SRAM input needs 50 ps of hold.
-set sram_clock_lead 25             ;# ps at FF
+# since every SRAM input needs 50 ps of hold. Here the lead is set at SS and kept small, so that
+# the three SRAM clock pins stay inside the 60 ps skew window of the flops, which is judged at SS.
+set sram_clock_corner ss
+set sram_clock_lead 10             ;# ps at SS

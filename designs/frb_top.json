@@ -97,6 +97,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=both_resets",
+      "+test=cut_write",
+      "+test=reset_seen",
       "+test=random +seed=1"
     ]
   },

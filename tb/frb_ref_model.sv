@@ -695,6 +695,18 @@ package frb_ref_model;
     end
   endfunction
 
+  // A release cut off by a fabric reset in its first data cycle never reaches the core domain.
+  function automatic void release_dropped(int index);
+    releases[index].status = 2;
+    if (releases[index].relied) begin
+      fail($sformatf("a replay left on the strength of a release that a fabric reset dropped (accepted at %0t)",
+                     releases[index].accept_ns));
+    end
+    if (releases[index].epoch == epoch) begin
+      undo_release(index);
+    end
+  endfunction
+
   function automatic void undo_release(int index);
     int parity;
     parity = releases[index].epoch % 2;

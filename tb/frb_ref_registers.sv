@@ -76,13 +76,12 @@ package frb_ref_registers;
     write_pointer_last = '0;
   endfunction
 
+  // CORE_RESET_SEEN is left alone, so a core reset before or during a fabric reset still reads 1 after it.
   function automatic void fabric_reset_begin(real now);
     in_fabric_reset = 1'b1;
     fabric_reset_start_ns.push_back(now);
     control = 1'b0;
     release_mask = '0;
-    flag = FLAG_CLEAR;
-    flag_set_at_ns = 0.0;
     high_known = 1'b1;
     high_value = '0;
   endfunction
@@ -90,17 +89,11 @@ package frb_ref_registers;
   function automatic void fabric_reset_end(real now);
     in_fabric_reset = 1'b0;
     fabric_reset_end_ns.push_back(now);
-    if (frb_ref_model::in_core_reset) begin
-      flag = FLAG_EITHER;
-      flag_set_at_ns = now + SEEN_MARGIN_NS;
-    end else if (core_reset_visible(now)) begin
-      flag = FLAG_EITHER;
-    end
   endfunction
 
   // Called once a fabric cycle.
   function automatic void tick(real now);
-    if (flag_set_at_ns != 0.0 && now >= flag_set_at_ns && !in_fabric_reset) begin
+    if (flag_set_at_ns != 0.0 && now >= flag_set_at_ns) begin
       flag = FLAG_SET;
       flag_set_at_ns = 0.0;
     end
@@ -344,8 +337,12 @@ package frb_ref_registers;
     endcase
   endfunction
 
-  // A write cut off by a fabric reset may or may not have been carried out.
-  function automatic void note_write_lost(logic [7:0] offset, logic [31:0] data);
+  // A write cut off by a fabric reset in its first data cycle has no effect. One cut later may or may not have been
+  // carried out.
+  function automatic void note_write_lost(logic [7:0] offset, logic [31:0] data, bit dropped);
+    if (dropped) begin
+      return;
+    end
     case (offset)
       REG_RING_POINTERS: begin
         read_pointer_other = data[7:0];

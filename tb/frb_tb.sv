@@ -22,6 +22,7 @@ module frb_tb;
   real fabric_phase_ns = 0.0;
   int seed = 1;
   string test_name = "workload";
+  string case_name = "all";               // one case of a directed test, or all of them
   real watchdog_ns = 60000.0;
 
   // PORTS OF THE BLOCK
@@ -619,6 +620,10 @@ module frb_tb;
       @(posedge core_clk);
     end
   endtask
+
+  function automatic bit run_case(string name);
+    return case_name == "all" || case_name == name;
+  endfunction
 
   // END OF A RUN
   task automatic finish_test(bit last = 1'b1);
@@ -2173,6 +2178,254 @@ module frb_tb;
     finish_test();
   endtask
 
+  // WRITE CUT BY A FABRIC RESET
+  // The reset starts in the first data cycle of a core register write, and the master drives other data in it.
+  // The write must be dropped, whatever ahb_hwdata shows.
+  task automatic cut_core_write(logic [7:0] offset, logic [31:0] data, logic [31:0] data_in_reset);
+    int cut;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    real accept_ns;
+    fabric_wait(20);
+    @(posedge fabric_clk);
+    cut = fabric_cycle + 4;
+    plan_fabric_reset(cut, FABRIC_RESET_MIN);
+    u_handler.u_master.reset_wdata = data_in_reset;
+    u_handler.u_master.reset_wdata_set = 1'b1;
+    junk_in_reset = 1'b0;
+    u_handler.access(1'b1, offset, data, cut - 1, value, error, aborted, accept_ns);
+    u_handler.u_master.reset_wdata_set = 1'b0;
+    if (!aborted) begin
+      frb_ref_model::fail($sformatf("write of offset 0x%02h in fabric cycle %0d was not cut off by the reset in cycle %0d",
+                                    offset, cut - 1, cut));
+    end
+    wait_fabric_reset_over();
+    fabric_wait(2);
+    junk_in_reset = 1'b1;
+  endtask
+
+  task automatic test_cut_write();
+    int id;
+    int earlier;
+    logic [31:0] value;
+    logic [31:0] pointers;
+    logic [7:0] read_pointer;
+    logic [PAGE_BITS-1:0] pages [4];
+    logic [63:0] reports [$];
+    logic [63:0] parked_reports [$];
+    logic [4:0] intended_slot;
+    logic [4:0] other_slot;
+    make_pools(32, 0);
+    exclude_waves(20, 23);
+    background_percent = 50;
+    u_coalescer.background = 1'b1;
+    service_off();
+    for (int index = 0; index < 4; index++) begin
+      pages[index] = fresh_page();
+      unmap_page(pages[index], 1'b1);
+    end
+
+    // waves 20 and 21 parked on two pages, both reports read
+    send(fault_request(6'd20, pages[0]), id);
+    send(fault_request(6'd21, pages[1]), id);
+    send_quietly(follower(6'd21));
+    collect(2, 3000, parked_reports);
+    foreach (parked_reports[index]) begin
+      if (report_wave(parked_reports[index]) == 6'd20) begin
+        intended_slot = report_slot(parked_reports[index]);
+      end else begin
+        other_slot = report_slot(parked_reports[index]);
+      end
+    end
+    if (parked_reports.size() != 2 || intended_slot == other_slot) begin
+      frb_ref_model::fail("waves 20 and 21 were not reported in two slots");
+    end
+    wait_parked(6'd20);
+    wait_parked(6'd21);
+    read_register(REG_FLAGS, value);
+    if (value[0]) begin
+      frb_ref_model::fail("CORE_RESET_SEEN is set before the cut writes");
+    end
+
+    // release of wave 20's slot cut off, with ahb_hwdata naming wave 21's slot in the reset
+    if (run_case("slot")) begin
+      earlier = frb_ref_model::last_transfer[21];
+      cut_core_write(REG_RELEASE_SLOT, {27'd0, intended_slot}, {27'd0, other_slot});
+      core_wait(300);
+      if (!frb_ref_model::parked[20] || !frb_ref_model::parked[21]) begin
+        frb_ref_model::fail("a RELEASE_SLOT write cut off by a fabric reset released a wave");
+      end
+      if (frb_ref_model::last_transfer[21] != earlier) begin
+        frb_ref_model::fail($sformatf("wave 21 replayed in cycle %0d after a RELEASE_SLOT write cut off by a fabric reset",
+                                      frb_ref_model::last_transfer[21]));
+      end
+    end
+
+    // pointer write of the read pointer cut off, with ahb_hwdata two reports further on in the reset
+    if (run_case("pointers")) begin
+      send(fault_request(6'd22, pages[2]), id);
+      send(fault_request(6'd23, pages[3]), id);
+      wait_pending(2, 3000);
+      read_register(REG_RING_POINTERS, pointers);
+      read_pointer = pointers[7:0];
+      cut_core_write(REG_RING_POINTERS, {24'd0, read_pointer}, {24'd0, 8'(read_pointer + 8'd2)});
+      read_register(REG_RING_POINTERS, pointers);
+      if (pointers[7:0] != read_pointer) begin
+        frb_ref_model::fail($sformatf("a RING_POINTERS write cut off by a fabric reset moved the read pointer from %h to %h",
+                                      read_pointer, pointers[7:0]));
+      end
+      collect(2, 3000, reports);
+      if (reports.size() != 2) begin
+        frb_ref_model::fail($sformatf("%0d of the two reports after the cut RING_POINTERS write were read", reports.size()));
+      end
+      foreach (reports[index]) begin
+        resolve_report(reports[index]);
+        release_slot(report_slot(reports[index]));
+      end
+      wait_released(6'd22, 0, 3000);
+      wait_released(6'd23, 0, 3000);
+      if (!frb_ref_model::parked[20] || !frb_ref_model::parked[21]) begin
+        frb_ref_model::fail("wave 20 or 21 was released by the cut RING_POINTERS write");
+      end
+    end
+
+    foreach (parked_reports[index]) begin
+      resolve_report(parked_reports[index]);
+      release_slot(report_slot(parked_reports[index]));
+    end
+    wait_released(6'd20, 0, 3000);
+    wait_released(6'd21, 0, 3000);
+    finish_test();
+  endtask
+
+  // CORE_RESET_SEEN AFTER BOTH RESETS
+  // One wave faults on 32 pages, and the handler reads and keeps a report of every slot.
+  task automatic fill_slots(logic [5:0] wave, output logic [63:0] held [SLOTS]);
+    int id;
+    logic [PAGE_BITS-1:0] pages [$];
+    logic [63:0] reports [$];
+    for (int index = 0; index < SLOTS; index++) begin
+      pages.push_back(fresh_page());
+      unmap_page(pages[index], 1'b1);
+    end
+    send(request_of(wave, CLASS_LOAD, '1, lanes_pages(pages)), id);
+    collect(SLOTS, 3000, reports);
+    if (reports.size() != SLOTS) begin
+      frb_ref_model::fail($sformatf("%0d of %0d slots reported before the resets", reports.size(), SLOTS));
+    end
+    foreach (reports[index]) begin
+      held[report_slot(reports[index])] = reports[index];
+    end
+  endtask
+
+  // After the resets a new fault is reported, and the release of its slot from the kept report must be refused.
+  task automatic stale_release(logic [5:0] wave, logic [63:0] held [SLOTS], string resets);
+    int id;
+    int earlier;
+    logic [31:0] value;
+    logic [31:0] pointers;
+    logic [63:0] report;
+    logic [4:0] slot;
+    logic [PAGE_BITS-1:0] page;
+    real accept_ns;
+    bit ok;
+    write_register(REG_CONTROL, 32'd1);
+    read_register(REG_FLAGS, value);
+    if (value[0] !== 1'b1) begin
+      frb_ref_model::fail($sformatf("FLAGS reads %h after %s, CORE_RESET_SEEN must read 1", value, resets));
+    end
+
+    page = fresh_page();
+    unmap_page(page, 1'b1);
+    send(fault_request(wave, page), id);
+    wait_pending(1, 3000);
+    u_handler.read_report(report, accept_ns, ok);
+    expect_ok(ok, "report read");
+    void'(frb_ref_model::check_report(report, accept_ns));
+    slot = report_slot(report);
+    $display("new fault of wave %0d after %s reported in slot %0d", wave, resets, slot);
+    wait_parked(wave);
+
+    earlier = frb_ref_model::last_transfer[wave];
+    u_handler.release_slot(report_slot(held[slot]), ok);
+    if (ok) begin
+      frb_ref_model::fail($sformatf("release of slot %0d from a report read before %s completed with OKAY", slot, resets));
+    end
+    core_wait(200);
+    if (!frb_ref_model::parked[wave] || frb_ref_model::last_transfer[wave] != earlier) begin
+      frb_ref_model::fail($sformatf("wave %0d left its park after a refused release of slot %0d", wave, slot));
+    end
+    read_register(REG_FLAGS, value);
+    if (value[0] !== 1'b1) begin
+      frb_ref_model::fail($sformatf("FLAGS reads %h after the refused release, CORE_RESET_SEEN must still read 1", value));
+    end
+
+    // the handler clears the flag and resolves the new fault
+    u_handler.recover_error();
+    resolve_report(report);
+    release_slot(slot);
+    read_register(REG_RING_POINTERS, pointers);
+    write_register(REG_RING_POINTERS, {24'd0, 8'(pointers[7:0] + 8'd1)});
+    wait_released(wave, 0, 3000);
+    write_register(REG_CONTROL, 32'd0);
+  endtask
+
+  task automatic test_reset_seen();
+    int fabric_start;
+    int core_start;
+    int core_length;
+    int fabric_length;
+    int gap;
+    real fall_ns;
+    real rise_ns;
+    logic [63:0] held [SLOTS];
+    make_pools(32, 0);
+    exclude_waves(40, 43);
+    background_percent = 50;
+    u_coalescer.background = 1'b1;
+    service_off();
+
+    // both resets fall together, core 17 cycles and fabric 18 cycles long
+    if (run_case("together")) begin
+      fill_slots(6'd40, held);
+      @(posedge fabric_clk);
+      fabric_start = fabric_cycle + 6;
+      fall_ns = $realtime + 5.0 * FABRIC_PERIOD_NS;
+      core_start = core_cycle + 1 + int'($floor((fall_ns - core_edge_ns) / core_period_ns + 0.5));
+      plan_fabric_reset(fabric_start, 18);
+      plan_core_reset(core_start, 17);
+      wait_fabric_reset_over();
+      fabric_wait(2);
+      wait_core_reset_done();
+      stale_release(6'd41, held, "both resets together");
+    end
+
+    // core reset, then a fabric reset alone some core cycles after it
+    if (run_case("apart")) begin
+      core_length = $urandom_range(CORE_RESET_MIN, 25);
+      gap = $urandom_range(21, 76);
+      fabric_length = $urandom_range(FABRIC_RESET_MIN, 6);
+      fill_slots(6'd42, held);
+      core_start = core_cycle + 12;
+      plan_core_reset(core_start, core_length);
+      while (core_reset_at(core_cycle + 1) || core_cycle < core_start) begin
+        @(posedge core_clk);
+      end
+      rise_ns = $realtime;
+      do begin
+        @(posedge fabric_clk);
+      end while ($realtime + FABRIC_PERIOD_NS < rise_ns + gap * core_period_ns);
+      plan_fabric_reset(fabric_cycle + 2, fabric_length);
+      $display("core reset of %0d cycles, fabric reset of %0d cycles from %0.1f core cycles after it", core_length,
+               fabric_length, ($realtime + FABRIC_PERIOD_NS - rise_ns) / core_period_ns);
+      wait_fabric_reset_over();
+      fabric_wait(2);
+      stale_release(6'd43, held, "a core reset and a later fabric reset");
+    end
+    finish_test();
+  endtask
+
   // RING POINTERS AFTER A CORE RESET
   // A read pointer that the handler computed before a core reset must not skip a report written after it.
   task automatic test_ring_pointer_reset();
@@ -2260,6 +2513,7 @@ module frb_tb;
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     frb_ref_model::start();
@@ -2292,6 +2546,8 @@ module frb_tb;
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "both_resets": test_both_resets();
+      "cut_write": test_cut_write();
+      "reset_seen": test_reset_seen();
       "random": test_random();
       default: frb_ref_model::fail($sformatf("unknown test %s", test_name));
     endcase

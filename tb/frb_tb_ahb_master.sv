@@ -53,11 +53,14 @@ module frb_tb_ahb_master (
   bit result_error [MAX_JOB] = '{default: '0};
   bit result_done [MAX_JOB] = '{default: '0};
   real result_accept_ns [MAX_JOB] = '{default: 0.0};
+  int result_accept_cycle [MAX_JOB] = '{default: 0};
   real result_done_ns [MAX_JOB] = '{default: 0.0};
   bit result_accepted [MAX_JOB] = '{default: '0};
   int job_release [MAX_JOB] = '{default: 0};       // release record in the reference model, -1 when none
   int address_index = 0;              // transfer in the address phase, -1 for the other slave, job_count when none
   int data_index = 0;                 // transfer in the data phase, -2 when none
+  bit reset_wdata_set = '0;           // drive reset_wdata instead of junk in a write's data phase in reset
+  logic [31:0] reset_wdata = '0;
 
   assign hready = (data_owner == OWNER_BLOCK || data_owner == OWNER_BLOCK_IDLE) ? hreadyout :
                   (data_owner == OWNER_OTHER) ? (other_wait == 0) : 1'b1;
@@ -149,6 +152,7 @@ module frb_tb_ahb_master (
   function automatic void accepted(int index);
     result_accepted[index] = 1'b1;
     result_accept_ns[index] = $realtime;
+    result_accept_cycle[index] = cycle;
     job_release[index] = -1;
     if (job_write[index] && job_offset[index] == frb_pkg::REG_RELEASE_SLOT) begin
       job_release[index] = frb_ref_model::release_issued(1'b1, job_wdata[index][4:0], 6'd0, 32'd0, $realtime);
@@ -175,14 +179,21 @@ module frb_tb_ahb_master (
     end
   endfunction
 
+  // A write whose first data cycle is in the reset is dropped. One cut later may have been carried out.
   function automatic void cut_off();
+    bit dropped;
     for (int index = 0; index < job_count; index++) begin
       if (result_accepted[index] && !result_done[index]) begin
+        dropped = cycle == result_accept_cycle[index] + 1;
         if (job_write[index]) begin
-          frb_ref_registers::note_write_lost(job_offset[index], job_wdata[index]);
+          frb_ref_registers::note_write_lost(job_offset[index], job_wdata[index], dropped);
         end
         if (job_release[index] >= 0) begin
-          frb_ref_model::releases[job_release[index]].status = 3;
+          if (dropped) begin
+            frb_ref_model::release_dropped(job_release[index]);
+          end else begin
+            frb_ref_model::releases[job_release[index]].status = 3;
+          end
         end
       end
     end
@@ -201,6 +212,15 @@ module frb_tb_ahb_master (
       if (address_index >= 0) begin
         accepted(address_index);
         hwdata <= job_write[address_index] ? job_wdata[address_index] : $urandom;
+
+        // A master in reset may drive any ahb_hwdata, so a write whose data phase begins in a fabric reset carries junk.
+        if (job_write[address_index] && frb_tb_traffic::fabric_reset_at(cycle + 1)) begin
+          if (reset_wdata_set) begin
+            hwdata <= reset_wdata;
+          end else if (frb_tb_traffic::junk_in_reset) begin
+            hwdata <= $urandom;
+          end
+        end
       end else begin
         other_wait <= $urandom_range(3);
         hwdata <= $urandom;

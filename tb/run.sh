@@ -54,6 +54,8 @@ runs=(
   "32 +test=core_reset"
   "32 +test=fabric_reset"
   "32 +test=both_resets"
+  "32 +test=cut_write"
+  "32 +test=reset_seen"
   "32 +test=random +seed=$seed"
   "16 +test=workload"
   "16 +test=append"

@@ -106,10 +106,12 @@ module frb_ahb_slave
   // CORE ACCESS
   // A release or ring pointer write while CORE_RESET_SEEN is set, and every core access while
   // the synchronised core reset is asserted, ends in ERROR before any command
-  // is passed on or while its acknowledge is still awaited.
+  // is passed on or while its acknowledge is still awaited. Neither a command nor a fabric
+  // register write issues in a cycle with fabric_rst_n low, since the master may drive any
+  // ahb_hwdata then and the handshake's fabric side keeps a raised request over the reset.
   assign guarded_write = write_q && (index_q == INDEX_RELEASE_SLOT || index_q == INDEX_RELEASE_WAVE || index_q == INDEX_RING_POINTERS);
   assign refuse = !core_running || (guarded_write && core_reset_seen);
-  assign issue = phase_q == PHASE_CORE && !issued_q && !refuse && handshake_idle;
+  assign issue = fabric_rst_n && phase_q == PHASE_CORE && !issued_q && !refuse && handshake_idle;
   assign respond = phase_q == PHASE_CORE && issued_q && response_valid && !refuse;
 
   // PHASE
@@ -165,7 +167,7 @@ module frb_ahb_slave
   assign command_mask = release_mask;
 
   // FABRIC REGISTER WRITE
-  assign fabric_write = phase_q == PHASE_FABRIC && write_q;
+  assign fabric_write = fabric_rst_n && phase_q == PHASE_FABRIC && write_q;
   assign index = index_q;
   assign write_data = ahb_hwdata;
 

@@ -81,13 +81,13 @@ module frb_fabric_regs
 
   // CORE RESET FLAG
   // Set for as long as the synchronised core reset is asserted, so a write of
-  // 1 clears it only once the core is out of reset.
+  // 1 clears it only once the core is out of reset. The fabric reset leaves it alone, because
+  // a fabric reset that overlaps or follows a core reset would otherwise hide that reset from
+  // software and let a stale release free a new fault.
   assign flags_clear = write && index == INDEX_FLAGS && write_data[0];
 
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_reset_n) begin
-      core_reset_seen_q <= 1'b0;
-    end else if (!core_running_sync) begin
+    if (!core_running_sync) begin
       core_reset_seen_q <= 1'b1;
     end else if (flags_clear) begin
       core_reset_seen_q <= 1'b0;

@@ -625,6 +625,20 @@ module frb_tb;
     return case_name == "all" || case_name == name;
   endfunction
 
+  // A misspelt +case would otherwise run the setup alone and pass.
+  function automatic bit known_case(string names [$]);
+    if (case_name == "all") begin
+      return 1'b1;
+    end
+    foreach (names[index]) begin
+      if (names[index] == case_name) begin
+        return 1'b1;
+      end
+    end
+    frb_ref_model::fail($sformatf("test %s has no case %s", test_name, case_name));
+    return 1'b0;
+  endfunction
+
   // END OF A RUN
   task automatic finish_test(bit last = 1'b1);
     logic [31:0] status;
@@ -2179,9 +2193,9 @@ module frb_tb;
   endtask
 
   // WRITE CUT BY A FABRIC RESET
-  // The reset starts in the first data cycle of a core register write, and the master drives other data in it.
+  // The reset starts in the first data cycle of a register write, and the master drives other data in it.
   // The write must be dropped, whatever ahb_hwdata shows.
-  task automatic cut_core_write(logic [7:0] offset, logic [31:0] data, logic [31:0] data_in_reset);
+  task automatic cut_register_write(logic [7:0] offset, logic [31:0] data, logic [31:0] data_in_reset);
     int cut;
     logic [31:0] value;
     bit error;
@@ -2212,10 +2226,18 @@ module frb_tb;
     logic [31:0] pointers;
     logic [7:0] read_pointer;
     logic [PAGE_BITS-1:0] pages [4];
+    logic [PAGE_BITS-1:0] page;
     logic [63:0] reports [$];
     logic [63:0] parked_reports [$];
     logic [4:0] intended_slot;
     logic [4:0] other_slot;
+    logic [63:0] report;
+    logic [4:0] slot;
+    real accept_ns;
+    bit ok;
+    if (!known_case('{"slot", "pointers", "flags"})) begin
+      return;
+    end
     make_pools(32, 0);
     exclude_waves(20, 23);
     background_percent = 50;
@@ -2251,7 +2273,7 @@ module frb_tb;
     // release of wave 20's slot cut off, with ahb_hwdata naming wave 21's slot in the reset
     if (run_case("slot")) begin
       earlier = frb_ref_model::last_transfer[21];
-      cut_core_write(REG_RELEASE_SLOT, {27'd0, intended_slot}, {27'd0, other_slot});
+      cut_register_write(REG_RELEASE_SLOT, {27'd0, intended_slot}, {27'd0, other_slot});
       core_wait(300);
       if (!frb_ref_model::parked[20] || !frb_ref_model::parked[21]) begin
         frb_ref_model::fail("a RELEASE_SLOT write cut off by a fabric reset released a wave");
@@ -2269,7 +2291,7 @@ module frb_tb;
       wait_pending(2, 3000);
       read_register(REG_RING_POINTERS, pointers);
       read_pointer = pointers[7:0];
-      cut_core_write(REG_RING_POINTERS, {24'd0, read_pointer}, {24'd0, 8'(read_pointer + 8'd2)});
+      cut_register_write(REG_RING_POINTERS, {24'd0, read_pointer}, {24'd0, 8'(read_pointer + 8'd2)});
       read_register(REG_RING_POINTERS, pointers);
       if (pointers[7:0] != read_pointer) begin
         frb_ref_model::fail($sformatf("a RING_POINTERS write cut off by a fabric reset moved the read pointer from %h to %h",
@@ -2296,6 +2318,51 @@ module frb_tb;
     end
     wait_released(6'd20, 0, 3000);
     wait_released(6'd21, 0, 3000);
+
+    // FLAGS write of 0 cut off while CORE_RESET_SEEN is set, with bit 0 of ahb_hwdata set in the reset
+    if (run_case("flags")) begin
+      plan_core_reset(core_cycle + 10, CORE_RESET_MIN);
+      wait_core_reset_done();
+      core_wait(30);
+      read_register(REG_FLAGS, value);
+      if (value[0] !== 1'b1) begin
+        frb_ref_model::fail($sformatf("FLAGS reads %h after a core reset, before the cut FLAGS write", value));
+      end
+      cut_register_write(REG_FLAGS, 32'd0, 32'd1);
+      read_register(REG_FLAGS, value);
+      if (value[0] !== 1'b1) begin
+        frb_ref_model::fail($sformatf("FLAGS reads %h after a FLAGS write cut off by a fabric reset, CORE_RESET_SEEN must still read 1",
+                                      value));
+      end
+
+      // a new fault, then a release of its slot that the flag must refuse
+      page = fresh_page();
+      unmap_page(page, 1'b1);
+      send(fault_request(6'd22, page), id);
+      wait_pending(1, 3000);
+      u_handler.read_report(report, accept_ns, ok);
+      expect_ok(ok, "report read");
+      void'(frb_ref_model::check_report(report, accept_ns));
+      slot = report_slot(report);
+      wait_parked(6'd22);
+      earlier = frb_ref_model::last_transfer[22];
+      u_handler.release_slot(slot, ok);
+      if (ok) begin
+        frb_ref_model::fail($sformatf("release of slot %0d after a cut FLAGS write completed with OKAY, CORE_RESET_SEEN must refuse it",
+                                      slot));
+      end
+      core_wait(200);
+      if (!frb_ref_model::parked[22] || frb_ref_model::last_transfer[22] != earlier) begin
+        frb_ref_model::fail($sformatf("wave 22 left its park after a refused release of slot %0d", slot));
+      end
+
+      u_handler.recover_error();
+      resolve_report(report);
+      release_slot(slot);
+      read_register(REG_RING_POINTERS, pointers);
+      write_register(REG_RING_POINTERS, {24'd0, 8'(pointers[7:0] + 8'd1)});
+      wait_released(6'd22, 0, 3000);
+    end
     finish_test();
   endtask
 
@@ -2380,6 +2447,9 @@ module frb_tb;
     real fall_ns;
     real rise_ns;
     logic [63:0] held [SLOTS];
+    if (!known_case('{"together", "apart"})) begin
+      return;
+    end
     make_pools(32, 0);
     exclude_waves(40, 43);
     background_percent = 50;

@@ -204,11 +204,11 @@ They are timed as inputs with the budgets of their edge (380 ps and 1250 ps).
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles (15.2 ns), and never less than 3 ``fabric_clk`` cycles plus 3 ``core_clk`` cycles
      - both
-     - log, lists, park state, slots, ring, counters, INJECT and the core side of the handshake
+     - log, lists, park state, slots, ring, counters, INJECT and the core side of the handshake, and it sets CORE_RESET_SEEN
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles
      - both
-     - AHB-Lite slave, CONTROL, RELEASE_MASK, RING_DATA_HI and FLAGS. A handshake already started finishes after it.
+     - AHB-Lite slave, CONTROL, RELEASE_MASK, RING_DATA_HI and ``irq_fault``, but not FLAGS. A handshake already started finishes after it.
 
 The core reset must cover its longest consequence, which is in the fabric domain.
 It takes one core cycle to the top's reset register (``u_reset_pipe.core_reset_n_q``), up to three fabric cycles (7.5 ns) for the two-stage synchroniser ``u_fabric_regs.u_core_reset_sync`` to see it and for the fabric side to withdraw a waiting command, and two core cycles for the withdrawn request to pass the core side's synchroniser.
@@ -221,8 +221,9 @@ That is three cycles, and we set four.
 
 Both clocks must run during either reset, because the core reset reaches the fabric domain through a synchroniser and a command already passed to the core domain finishes across a fabric reset.
 ``core_rst_n`` must also reset the coalescer and the wave scheduler, since a core reset discards every parked wave in the block and the scheduler would otherwise wait for releases that never come.
-The block raises ``west_slot_req`` from the second cycle of a core reset, and requests presented while ``core_rst_n`` is low are not accepted.
-A request in the first cycle with ``core_rst_n`` high is accepted, as is an AHB-Lite address phase in the first cycle with ``fabric_rst_n`` high.
+The block raises ``west_slot_req`` from the second cycle of a core reset through the third cycle after it, and requests presented while ``core_rst_n`` is low are not accepted.
+A request in the first cycle with ``core_rst_n`` high is accepted, although a slot request of the reset names that cycle.
+An AHB-Lite address phase in the first cycle with ``fabric_rst_n`` high is accepted too.
 The interface note (section Resets) gives what each reset does alone and together.
 
 Slot request
@@ -254,6 +255,7 @@ A core-side register access holds ``ahb_hreadyout`` low for typically six to ten
 A handler that keeps reports to resolve later must drop its kept reports of a slot once it has released that slot by slot, because the slot may then be given to another page.
 
 After a core reset every RELEASE_SLOT, RELEASE_WAVE and RING_POINTERS write ends in an ERROR response and has no effect, and FLAGS.CORE_RESET_SEEN reads 1.
+This holds after power-up too, and a fabric reset does not clear the flag.
 The handler must then discard every report that it read before, write 1 to FLAGS and read it back until CORE_RESET_SEEN reads 0, since a write while the core domain is still in reset has no effect, and start again from RING_POINTERS.
 The ring is empty after the reset.
 
@@ -359,7 +361,7 @@ Known limitations
 -----------------
 
 * The design is not signed off. In the release run (release 1.0, layout T9, ``runs/release_1_0.rst``) the top fails on static IR drop, clock port skew and one pin's slew, and the misses below stand in the pending list of the sign-off configuration.
-* One-line replay entries replay at about 0.44 lines per empty slot at best, because a hold buffer is busy for about nine cycles from its read to the issue of its line and there are four of them (review row S8, open). The bench's replay run reads 0.844 by its own definition, which counts the slots offered while grouped work waits. Each replayed one-line entry can therefore cost the coalescer about 2.3 empty slots.
+* We count the replay rate as replay transfers per east slot without a pass-through request, from a wave's first replay transfer to its last. One-line entries leave at no more than about 0.44 lines per core cycle, because each of the four hold buffers is busy for about nine cycles from its read to the issue of its line (review row S8, open). With the west port idle that is also their best rate per slot, at least about 2.3 cycles an entry. This bound is from analysis, and no bench run measures one-line entries alone. Bench run ``replay`` reads 0.844 with one- and two-line entries behind full west traffic (release 1.0 sign-off run of the replay partition).
 * Static IR drop at the top reads 16.9% (VDD) and 15.4% (VSS) against the top's 2%, worst at a clock buffer of the west column near quarter 0. The drop lies in the M8 and M9 mesh, the M5 straps, the stacks and the rails. A denser mesh read 5.2% and 5.9% on the old routes, but taken through routing it lost 214 ps of setup, so it is not in the layout. A denser bump array would lower only the part of the drop in the M8 and M9 mesh.
 * The top's port registers spread 57.2 ps (59.5 ps at TT, 61.5 ps at FF) from their mean at SS against 47.6 ps. The west column is clocked early and the east column late by design, and the column trees spread under each tap.
 * ``load_slew25134/A`` reads 343.5 ps of slew at SS (329.2 ps at TT, 322.0 ps at FF) against 320 ps.

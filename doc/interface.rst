@@ -117,7 +117,7 @@ Header and lane word
    * - 63:32
      - lane mask, bit ``l`` for lane ``l``
    * - 67:64
-     - fault kind: 0 none, 1 not present, 2 read permission, 3 write permission, 4 to 14 other kinds of the micro-TLB
+     - fault kind: 0 none, 1 not present, 2 read permission, 3 write permission, 4 to 14 other kinds of the micro-TLB. A request with a faulted lane must carry 1 to 14.
    * - 99:68
      - fault mask: lanes that failed translation
    * - 127:100
@@ -126,6 +126,7 @@ Header and lane word
 A lane word holds the virtual address in bits 47:0, the store data in bits 111:48 and the byte enables in bits 119:112.
 Pages are 4 KiB (page number ``va[47:12]``) and cache lines 128 bytes (line number ``va[47:7]``).
 A request is faulted when its fault mask has a bit set inside its lane mask, and the fault kind then applies to every faulted lane.
+A faulted request of kind 0 is reported with kind 0, which reads back like a void report, so a handler skips it and the wave stays parked.
 Kind 15 is never sent by the micro-TLB and marks uncorrectable lane words in the ring.
 
 Normal operation
@@ -191,13 +192,16 @@ A slot is free once no wave waits on it.
 * A release by slot s clears slot s in every wave, and the slot is free.
 * A release by wave w carries a mask of resolved slots and clears only those slots in wave w. For each slot in the mask that another wave still waits on, the block writes a new report of that slot's page and kind, naming the lowest such wave, so that the handler learns that it still waits.
 * A release by slot in the cycle in which a look-up records a wave in the same slot also covers that wave.
+* A release by slot of a free slot, and a release by wave with an empty mask, have no effect. A release by wave of a wave that is not parked frees nothing and only re-reports the slots of its mask that other waves wait on.
 
 A report whose slot has been freed since it was written reads back with fault kind 0 (a void report), and its other fields are unchanged.
+Uncorrectable reports are never voided. Their slot field is 0, and freeing slot 0 leaves them as written.
 This happens to a re-report that a later release by slot overtook, and to any report of a slot that releases emptied before the report was read.
 A void report needs no release, because no wave waits on the allocation that it names, and the slot may already hold another page.
 A release by slot also drops a re-report of that slot that is not yet written.
 
 A wave whose mask a release has emptied joins the release queue, lowest wave first.
+A wave whose faulted lanes were all uncorrectable at the report read holds no slot, and it joins the release queue once its entries are reported.
 The replay sequencer then reads the wave's entries in program order, up to the first entry that is still marked or, when the look-up of a later entry has given the wave a slot again, up to that point.
 The wave then waits for its next release.
 
@@ -219,7 +223,7 @@ Slot request
 ------------
 
 Each cycle in which ``west_slot_req`` is high, the coalescer must leave the west slot L = 2 cycles later empty.
-The block raises it in every cycle of a core reset, and whenever its free log entries are six or fewer.
+The block raises it around a core reset (see Resets), and whenever its free log entries are six or fewer.
 The free count is sampled one cycle ahead of the request, and the empty slot reaches the capture decision five cycles after it, so six decisions can still take an entry.
 It also raises it while its waiting work needs more empty slots than it has requested in the last six cycles.
 That work is one slot for each grouped transfer waiting to issue, one for each free hold buffer while an entry can be read, and one for a waiting report read (two for a log read at 16 lanes per cycle, which needs the slot after it free of SRAM commands too).
@@ -301,10 +305,10 @@ A register marked core is held in the core domain, and every access to it waits 
      - FLAGS
      - read, write 1 to clear
      - fabric
-     - bit 0 CORE_RESET_SEEN
+     - bit 0 CORE_RESET_SEEN, 1 after power-up
 
 * A write of RING_POINTERS sets the read pointer and frees the reports before it. A value outside the range from the read pointer to the write pointer is ignored. A read of RING_DATA_LO with the ring empty returns 0.
-* INJECT: a write with bit 20 set arms the injection. The next captured request has bit a, and with bit 19 also bit b, of the stored 128-bit word of the given lane inverted, and the injection is then disarmed. Bit 20 reads 1 while armed. An injected lane outside the request's lane mask is not counted.
+* INJECT: a write with bit 20 set arms the injection. The next captured request has bit a, and with bit 19 also bit b, of the stored 128-bit word of the given lane inverted, and the injection is then disarmed. With bit a equal to bit b the one bit is inverted, a single error. Bit 20 reads 1 while armed. An injected lane outside the request's lane mask is not counted.
 * ``irq_fault`` is high while the ring is not empty and IRQ_ENABLE is 1.
 * Reads of write-only registers return 0. Read-only registers ignore writes.
 
@@ -321,7 +325,7 @@ Details of the outputs and reports
 * The lane field of a fault report is the lowest lane of the page in the quarter whose hand-over allocated the slot.
 * New fault reports and re-reports are written only while more than four ring places are free, which keeps room for the uncorrectable reports of the four hold buffers.
 * Unused register bits read 0. INJECT reads back its lane, bit and double fields as written, and a write with bit 20 clear disarms it. A core reset clears INJECT, the ring pointers and ECC_COUNTS, and RING_DATA_HI reads 0 after a RING_DATA_LO read of an empty ring.
-* A core register access started in the first fabric cycle after a core reset may end in OKAY or ERROR, because the fabric's copy of the reset lags. A write of 1 to CORE_RESET_SEEN while that copy is still asserted has no effect.
+* The fabric side refuses core register accesses while its synchronised copy of the core reset is asserted, which is until one core cycle and one or two fabric cycles after ``core_rst_n`` rises. An access whose address phase ends within one core cycle and two fabric cycles of that rise may end in OKAY or ERROR, and every later one ends as it would without the reset, apart from the refusals while CORE_RESET_SEEN is set. A write of 1 to CORE_RESET_SEEN while that copy is still asserted has no effect.
 * ``scan_out`` is not defined in functional mode.
 
 Accesses that meet at one resource
@@ -346,20 +350,25 @@ Both clocks run during either reset.
 Core reset alone:
 
 * Every log entry, list, park bit, slot, report and counter is cleared. The ring is empty.
-* ``west_slot_req`` is high from the second cycle of the reset. ``east_valid``, ``south_park_valid`` and ``south_release_valid`` are 0, and ``east_replay``, ``east_header`` and ``east_lane`` are 0, from the third cycle of the reset on, because the outputs' registers take the reset one register behind the pin: the top's reset register, or, for the east column, one of its copies, one beside each column stretch. A request accepted before the reset may still leave in the first two cycles of the reset. Requests presented during the reset are not accepted.
+* ``west_slot_req`` is high from the second cycle of the reset through the third cycle after it. The slot requests of the reset's last cycles bind the cycles after it as usual, except that the first cycle after the reset may carry a request.
+* ``east_valid``, ``south_park_valid`` and ``south_release_valid`` are 0, and ``east_replay``, ``east_header`` and ``east_lane`` are 0, from the third cycle of the reset on, because the outputs' registers take the reset one register behind the pin: the top's reset register, or, for the east column, one of its copies, one beside each column stretch. A request accepted before the reset may still leave in the first two cycles of the reset. Requests presented during the reset are not accepted.
 * A request presented in the first cycle with ``core_rst_n`` high is accepted and leaves in cycle t+6.
-* The fabric side sets FLAGS.CORE_RESET_SEEN. While it is set, every RELEASE_SLOT, RELEASE_WAVE and RING_POINTERS write ends in an ERROR response and has no effect, so a read pointer kept from before the reset can't skip the first report after it. A write of 1 clears it once the core domain is out of reset.
+* Every core reset sets FLAGS.CORE_RESET_SEEN, and only a write of 1 to FLAGS once the core domain is out of reset clears it. While it is set, every RELEASE_SLOT, RELEASE_WAVE and RING_POINTERS write ends in an ERROR response and has no effect, so a read pointer kept from before the reset can't skip the first report after it.
 * An access to a core register that is waiting when the core reset reaches the fabric domain, or that starts during it, ends in an ERROR response. The command may have been carried out just before the reset, whose effect the reset then clears. No command is carried out twice, and none is carried out after the reset that was issued before it.
-* After both resets together, CORE_RESET_SEEN reads 1 once the fabric reset ends, because the core reset outlasts it in the fabric domain.
 * ``core_rst_n`` also resets the coalescer and the wave scheduler, so parked waves are discarded on both sides.
 
 Fabric reset alone:
 
-* The AHB-Lite slave, CONTROL, RELEASE_MASK, RING_DATA_HI and FLAGS are cleared. CONTROL clears one fabric cycle after ``fabric_rst_n`` is first sampled low, so ``irq_fault`` may stay high for that first cycle of the reset and is 0 from the second.
-* A handler whose release by wave is split over two writes must write RELEASE_MASK again if a fabric reset comes between them, since the reset clears it and RELEASE_WAVE then releases nothing. ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is 0 during the reset, and no transfer is accepted.
-* A command whose request has been raised to the core domain is carried out once, and the handshake finishes it after the reset. An access whose request was not yet raised is dropped. The core domain keeps all its state.
+* The AHB-Lite slave, CONTROL, RELEASE_MASK, RING_DATA_HI and ``irq_fault`` are cleared. FLAGS keeps its value.
+* Counting from the first cycle in which ``fabric_rst_n`` is low, the AHB-Lite outputs are idle (``ahb_hreadyout`` 1, ``ahb_hresp`` OKAY, ``ahb_hrdata`` 0) from the second such cycle, and no transfer is accepted. ``irq_fault`` may be high in the first two such cycles and is 0 from the third.
+* A handler whose release by wave is split over two writes must write RELEASE_MASK again if a fabric reset comes between them, since the reset clears it and RELEASE_WAVE then releases nothing.
+* A command whose request has been raised to the core domain is carried out once, and the handshake finishes it after the reset. Every other access whose data phase meets a cycle with ``fabric_rst_n`` low is dropped, fabric register writes included, because ``ahb_hwdata`` need not be valid during a reset. The core domain keeps all its state.
 * The first core register access after the reset waits until that handshake has finished.
 * An address phase in the first cycle with ``fabric_rst_n`` high is accepted.
+
+Both resets:
+
+* A fabric reset neither clears CORE_RESET_SEEN nor hides a core reset, so after both resets CORE_RESET_SEEN reads 1 whatever their lengths and overlap.
 
 AHB-Lite responses
 ------------------

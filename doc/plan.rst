@@ -107,7 +107,7 @@ Release and replay
 * The sequencer chases the links ahead of the slots and reads entries into four hold buffers. A capture that appends behind the entry being read hands its entry number straight to the sequencer. An entry is free again once it has been read.
 * Regrouping takes the lowest remaining lane as the leader. The quarter that holds it clears its own lanes of that line and sends the line number through the top, and the other quarters clear theirs a cycle later. All lanes of a line leave in one transfer, and lines leave in order of their lowest lane. Grouping runs ahead of the slots.
 * When the leading quarter has no lanes of the entry left, the link hands the lead to the lowest quarter that still holds some. The hand-over waits three cycles, from the old leader's last line in cycle k to the new leader's first line in k+4.
-* A hold buffer is busy for about nine cycles from its read to the issue of its last line, so four buffers give at most 4/9, about 0.44 one-line entries per empty slot. A 32-line gather takes about 48 cycles. The bench's replay run measures the rate over the slots offered while grouped work waits.
+* The replay rate counts replay transfers per east slot without a pass-through request, from a wave's first replay transfer to its last. A hold buffer is busy for about nine core cycles from its read to the issue of its last line, so four buffers hold one-line entries to at most 4/9, about 0.44 lines per core cycle, which with the west port idle is also their rate per slot. Bench run ``replay`` (release 1.0 sign-off run of the replay partition), with one- and two-line entries behind full west traffic, measures 0.844. A 32-line gather takes about 48 cycles.
 * Only lanes in the entry's lane mask are corrected and counted. A lane that cannot be corrected is left out of its transfer and reported in the ring, which raises the interrupt.
 * A wave is unparked, and ``south_release_*`` pulses, in the park update that sees its list empty, its last line issued and no append of that wave in flight. A capture of the wave in that cycle cancels it.
 
@@ -115,7 +115,7 @@ Slot request
 ------------
 
 Each cycle of ``west_slot_req`` empties the west slot L = 2 cycles later.
-The block raises it for replay and report reads, throughout a core reset, and whenever the free entries are no more than the requests that can still reach the capture decision before a requested empty slot does, so no request is ever dropped for want of an entry.
+The block raises it for replay and report reads, around a core reset, and whenever the free entries are no more than the requests that can still reach the capture decision before a requested empty slot does, so no request is ever dropped for want of an entry.
 
 Top, crossings and resets
 -------------------------
@@ -123,8 +123,9 @@ Top, crossings and resets
 The top holds the west and east boundary-register columns, the south registers, the AHB-Lite slave and its registers in the fabric domain, and a core-side register block.
 One four-phase request and acknowledge handshake with held data carries one register command at a time into the core domain and its answer back, and every AHB-Lite access to core-side state waits on it with ``ahb_hreadyout`` low.
 An access ends in an ERROR response when the fabric's copy of the core reset is asserted, or asserts before the acknowledge.
-After a core reset the fabric side refuses releases until software has cleared CORE_RESET_SEEN, so a release of a fault from before the reset can never free a new one.
-A fabric reset in mid-handshake can neither repeat nor invent a command.
+Every core reset sets CORE_RESET_SEEN, and the fabric side then refuses releases until software has cleared it, so a release of a fault from before the reset can never free a new one.
+A fabric reset leaves CORE_RESET_SEEN as it is, so it cannot hide a core reset that it overlaps or follows.
+A fabric reset in mid-handshake can neither repeat nor invent a command, and no command or fabric register write issues while ``fabric_rst_n`` is low.
 The interrupt is a level synchronised into the fabric domain.
 An error-injection register inverts one or two chosen bits of the next logged lane word, so both correction paths can be tested through the ports.
 
@@ -135,7 +136,7 @@ Every clock gate is held open while its domain's reset is asserted.
 The minimum reset lengths follow from what each reset must clear.
 The core reset must reach the fabric domain through two synchroniser stages and let the fabric side drop a waiting request, which takes at most three fabric cycles (7.5 ns) and two core cycles more, and must flush the six pipeline stages.
 We set it to 16 core cycles (15.2 ns).
-The fabric reset clears only fabric registers and a two-stage synchroniser, and we set it to 4 fabric cycles.
+The fabric reset clears the AHB-Lite slave and the fabric registers other than FLAGS, and we set it to 4 fabric cycles.
 
 Modes and clocks
 ----------------

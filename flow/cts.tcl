@@ -130,7 +130,8 @@ foreach inst [$block getInsts] {
 puts "SRAMS [llength $sram_clocks] clock pins taken off the clock"
 
 # CLOCK TREE
-set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_limit]
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_limit \
+  {*}$clock_tree_options]
 if {[llength $partitions] > 0} {
   source flow/clock_$clock_distribution.tcl
   lappend tree_options -clk_nets $::trunk_nets

@@ -147,6 +147,10 @@ set clock_bottom_layer M6
 # The columns' registers face ports whose hold budget counts from the registers' mean arrival.
 set clock_skew_limit 30
 set keep_clock_tree 1
+# The column stretches' trees are built for skew alone. Built against the data paths, the stretch
+# of the west column beside quarter 3 took 912 buffers for 968 registers and 50 mm of wire, and
+# the global route overflowed in that corner.
+set clock_tree_options {-no_timing}
 
 
 # ROUTING

@@ -74,6 +74,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set sram_clock_buffer BUFx4_ASAP7_75t_R
 set sram_clock_corner ff            ;# corner at which sram_clock_lead is measured
 set clock_skew_limit 60            ;# ps, within a partition
+set clock_tree_options {}
 set keep_clock_tree 0
 set fence_reach 0                  ;# um; repair buffers this near a fence join it (0: only clock and hold cells join)
 set spread_registers {}             ;# registers whose wide fan-out is shared out among buffers before repair

@@ -21,18 +21,18 @@ frb_replay,bench_replay_lines_per_slot,0.844
 frb_replay,bench_requests_per_cycle,1
 frb_replay,bench_workload_end_ns,1517.96
 frb_replay,bench_workload_start_ns,89.964
-frb_replay,cell_area_um2,6425.29
+frb_replay,cell_area_um2,6424.25
 frb_replay,core_area_um2,13168.2
 frb_replay,die_area_um2,13642.2
 frb_replay,excepted_endpoints,0
 frb_replay,exceptions,2
-frb_replay,hold_slack_ns,0.01098
+frb_replay,hold_slack_ns,0.010861
 frb_replay,period_ns,0.952
-frb_replay,power_mw,24.0585
-frb_replay,setup_slack_ns,0.039868
+frb_replay,power_mw,24.0643
+frb_replay,setup_slack_ns,0.036629
 frb_replay,synth_cells,36658
 frb_replay,timed_endpoints,35448
-frb_replay,wire_length_um,284193
+frb_replay,wire_length_um,284797
 frb_top,bench_cycles,2327
 frb_top,bench_replay_lines_per_slot,0.844
 frb_top,bench_requests_per_cycle,1

@@ -34,9 +34,10 @@ unset_case_analysis [get_ports $scan_enable_port]
 # inputs, whose limits come from the partition's view, over 320 ps at SS. The buffer that drives
 # each such pin is made one size larger, and the touched nets are routed again.
 set drc_report $results/reports/10_eco_drc.rpt
+set ::eco_unsplit {}
 proc slew_rounds {rounds} {
   global eco_split_buffer eco_sizes hold_cells drc_report signal_bottom_layer top_layer results \
-    eco_clock_sink_slew_limit eco_clock_split_buffer
+    eco_clock_sink_slew_limit eco_clock_split_buffer eco_split_reach
   set block [ord::get_db_block]
   set upsized 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -87,6 +88,7 @@ proc slew_rounds {rounds} {
     }
     global_route -start_incremental
     set changed 0
+    set splits {}
     # Such a clock wire gets a buffer halfway between its leaf buffer and the register.
     foreach pin $sinks {
       set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
@@ -161,6 +163,10 @@ proc slew_rounds {rounds} {
           puts "ECO $name ($master) has no larger size"
           continue
         }
+        if {[dict exists $::eco_unsplit $name]} {
+          puts "ECO $name ($master) has no larger size, and its wire found no site for a split"
+          continue
+        }
         foreach net_name [dict keys [dict get $driven $name]] {
           set net [$block findNet $net_name]
           if {[$net getSigType] eq "CLOCK"} {
@@ -201,6 +207,7 @@ proc slew_rounds {rounds} {
           set buffer [insert_buffer -buffer_cell $eco_split_buffer -load_pins $loads -location $middle \
             -buffer_name eco_split -net_name eco_split_net]
           puts "ECO $name ($master): $net_name split by [get_full_name $buffer] at $middle"
+          dict set splits [get_full_name $buffer] [list $name {*}$middle]
           incr changed
         }
         continue
@@ -208,6 +215,10 @@ proc slew_rounds {rounds} {
       set larger [[ord::get_db] findMaster [lindex $eco_sizes $index+1][regsub {^[^_]*} $master {}]]
       $inst setDoNotTouch 0
       $inst swapMaster $larger
+      # A larger clock buffer can overlap its neighbour, and the legaliser moves no FIRM cell.
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+      }
       puts "ECO $name: $master to [$larger getName]"
       incr changed
     }
@@ -217,6 +228,24 @@ proc slew_rounds {rounds} {
     }
     incr upsized $changed
     detailed_placement
+
+    # A split buffer that the legaliser put far from its wire's middle, as where the middle lies
+    # over a partition, splits nothing: round after round it stacked up beside the last one and
+    # lengthened the path by up to 700 ps. It is taken out again, and its driver is not split anew.
+    set far {}
+    dict for {buffer_name split} $splits {
+      lassign $split driver middle_x middle_y
+      lassign [[$block findInst $buffer_name] getLocation] x y
+      set distance [expr {abs([micron $x] - $middle_x) + abs([micron $y] - $middle_y)}]
+      if {$distance > $eco_split_reach} {
+        lappend far $buffer_name
+        dict set ::eco_unsplit $driver 1
+        puts "ECO $buffer_name stands [format %.1f $distance] um from its wire's middle and is taken out"
+      }
+    }
+    if {[llength $far] > 0} {
+      remove_buffers {*}$far
+    }
     global_route -end_incremental
     file delete $drc_report
     detailed_route -output_drc $drc_report -bottom_routing_layer $signal_bottom_layer \

@@ -78,6 +78,7 @@ set eco_clock_sink_slew_limit 60
 set eco_clock_split_buffer BUFx12f_ASAP7_75t_SL
 # Lane and link wires driven by a BUFx24 or a partition's output pin were still over the limit.
 set eco_split_buffer BUFx12f_ASAP7_75t_R
+set eco_split_reach 20               ;# um; a split buffer legalised further from its wire's middle is taken out
 # Sign-off's extraction makes a long straight wire one resistor, and read 420 ps of slew and 20 ps
 # more delay on such wires than the router's own extraction, so the ECO and final stages extract as
 # sign-off does.

@@ -11,7 +11,10 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $file
   }
 }
-read_db $results/10_eco.odb
+if {![info exists final_input]} {
+  set final_input 10_eco
+}
+read_db $results/$final_input.odb
 set ::clock_tree_built 1
 read_constraints_on_tree routes
 set block [ord::get_db_block]

@@ -85,6 +85,7 @@ set eco_split_reach 20               ;# um; a split buffer legalised further fro
 set extraction_from_def 1
 set eco_rounds 8
 set eco_setup_margin 10
+set final_input 10_trim             ;# the final stage starts from the hold-cell trim after the ECO
 set eco_hold_ports {west_lane*}
 set eco_hold_margin 16              ;# sign-off read the west lane inputs about 6 ps worse than the flow
 

@@ -222,6 +222,36 @@ These rows came from building and testing the design, and they are open unless t
      - The tree builder hung ``u_south_regs.release_wave_q[1]`` alone on a leaf buffer 133 um away, and sign-off read 66.5 ps of clock slew at its pin at TT against 60 ps. A larger leaf buffer does not help, since the wire's own resistance sets the slew.
      - Fixed in the ECO. A register clock pin over 60 ps at SS gets a clock buffer halfway along its leaf wire, while the tree's own inputs keep their 80 ps aim, and sign-off's clock slew check passes in the release run. The buffer makes the register 24 ps later (621.8 to 645.9 ps at SS), which puts the west column 131.2 ps from quarter 3 against the 120 ps target (pending row ``column_skew``). Moving the register to a leaf buffer of its own column stretch would mend both.
      - sign-off's clock check; layouts T8 and T9 in ``runs/top_closure.rst``
+   * - S25
+     - serious
+     - A core register write whose data phase met the first cycle of a fabric reset raised its command with that cycle's ``ahb_hwdata``, which a master in reset may drive freely. A RELEASE_SLOT write could free another wave's unresolved slot, whose request then left east as a replay, and a RING_POINTERS write could free reports that were never read.
+     - Fixed in the RTL. The slave issues no command and no fabric register write while ``fabric_rst_n`` is low.
+     - bench run ``cut_write`` (cases slot, pointers and flags), which fails on the RTL before the fix
+   * - S26
+     - serious
+     - The fabric reset cleared CORE_RESET_SEEN with priority over the set from the synchronised core reset. A fabric reset that began with a minimum core reset and outlasted it by a few cycles hid it, and one that followed a core reset cleared the flag before software read it, so a stale RELEASE_SLOT freed a new, unresolved fault.
+     - Fixed in the RTL. The flag has no fabric reset, every core reset sets it, and only a write of 1 clears it once the core domain is out of reset.
+     - bench run ``reset_seen`` (both resets together, and a fabric reset after a core reset), which fails on the RTL before the fix
+   * - S27
+     - minor
+     - The target script measured skew within a partition over its flops alone. Over every clock sink, the replay partition's three SRAM clock pins, aimed 25 ps ahead of the registers at FF, widened it to 85.5 ps at SS against 60 ps.
+     - Fixed. The script counts each SRAM clock pin, and the replay partition aims its SRAM clock level 10 ps ahead at SS (54.2 ps over every clock sink). The quarter keeps its lead at FF, and its SRAM pins lie inside its flops' window.
+     - ``make target-clock-frb_replay`` and ``make bad-clock-flat``
+   * - S28
+     - serious
+     - Built against the data paths, the tree of the west column's stretch beside quarter 3 took 912 buffers for 968 registers, 760 of them with a single load, and 50 mm of wire, and the top's global route overflowed in that corner after the repairs.
+     - Fixed. The top's column trees are built for skew alone (``clock_tree_options``): that stretch takes 377 buffers and 23.9 mm, and the global route ends within capacity. The other column stretches still take about 350 buffers each, most with a single load, which a tree with fewer, larger leaves would avoid.
+     - ``CTS-0016`` fanout lines of ``8_cts.log``, global route of layout T10 in ``runs/top_closure.rst``
+   * - S29
+     - minor
+     - The ECO's slew rounds size a driver up in place, and a clock buffer is FIRM, so the legaliser left a larger clock buffer overlapping its neighbour and the router reported M1 shorts at both.
+     - Fixed. A driver that the ECO sizes up is PLACED again, so the legaliser moves it clear.
+     - ``10_eco`` of layout T10
+   * - S30
+     - serious
+     - The port budgets count from the register nearest the mean clock arrival, and that register changes as the tree is routed. Hold cells put on the east outputs against the register of the global route (eight BUFx2 in a row, 235 ps at SS) cost setup on the final routes, where hold at FF had 117 ps to spare, and the ECO's setup repair, which removes no hold cell, left -26.5 ps.
+     - Mended by a stage after the ECO (``flow/eco_trim.tcl``), which takes such hold cells out of paths under the setup margin while each endpoint keeps its hold margin at FF. A reference register that does not move between stages would avoid the cells in the first place.
+     - ``10_trim`` of layout T10
 
 Review of the clock plan
 ------------------------

@@ -97,8 +97,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=both_resets",
-      "+test=cut_write",
-      "+test=reset_seen",
+      "+test=reset_faults",
       "+test=random +seed=1"
     ]
   },

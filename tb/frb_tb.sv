@@ -2219,7 +2219,7 @@ module frb_tb;
     junk_in_reset = 1'b1;
   endtask
 
-  task automatic test_cut_write();
+  task automatic test_cut_write(bit last = 1'b1);
     int id;
     int earlier;
     logic [31:0] value;
@@ -2363,7 +2363,7 @@ module frb_tb;
       write_register(REG_RING_POINTERS, {24'd0, 8'(pointers[7:0] + 8'd1)});
       wait_released(6'd22, 0, 3000);
     end
-    finish_test();
+    finish_test(last);
   endtask
 
   // CORE_RESET_SEEN AFTER BOTH RESETS
@@ -2618,6 +2618,10 @@ module frb_tb;
       "both_resets": test_both_resets();
       "cut_write": test_cut_write();
       "reset_seen": test_reset_seen();
+      "reset_faults": begin
+        test_cut_write(1'b0);
+        test_reset_seen();
+      end
       "random": test_random();
       default: frb_ref_model::fail($sformatf("unknown test %s", test_name));
     endcase

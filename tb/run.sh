@@ -56,6 +56,7 @@ runs=(
   "32 +test=both_resets"
   "32 +test=cut_write"
   "32 +test=reset_seen"
+  "32 +test=reset_faults"
   "32 +test=random +seed=$seed"
   "16 +test=workload"
   "16 +test=append"

@@ -11,7 +11,7 @@ Pins
 
 The signal pins lie in the die margin of their edge, on M4 on the west and east edges and on M5 on the north and south edges.
 Pins run north to south on the west and east edges and west to east on the north and south edges, and the bits of a bus follow in ascending order in that direction.
-The positions are pin centres in the final layout (runs T4, T5 and T9 of ``runs/top_closure.rst`` share them).
+The positions are pin centres in the final layout (runs T4, T5, T9 and T10 of ``runs/top_closure.rst`` share the pin plan).
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ The two are asynchronous, and all crossings between them are inside the block.
 
 The port budgets of the top count from one reference register whose clock arrives nearest the mean over the top's own registers.
 The chip's clock tree must therefore deliver each clock to its pin earlier than to the neighbours' registers by that mean arrival, since the external delays of the specification assume that both ends are clocked together.
-The figures below are from the final summary of the top's layout (stage ``11_final`` of run T9, release 1.0, on the extraction that sign-off uses), as the mean of early and late arrival with the 5% derates, over the top's own registers.
+The figures below are from the final summary of the top's layout (stage ``11_final`` of run T10, on the extraction that sign-off uses), as the mean of early and late arrival with the 5% derates, over the top's own registers.
 
 .. list-table::
    :header-rows: 1
@@ -84,31 +84,31 @@ The figures below are from the final summary of the top's layout (stage ``11_fin
      - spread
    * - ``core_clk``
      - SS
-     - 604.6 ps
-     - 649.0 ps
-     - 101.5 ps
+     - 607.9 ps
+     - 680.3 ps
+     - 138.6 ps
    * - ``core_clk``
      - FF
-     - 419.4 ps
-     - 460.2 ps
-     - 102.3 ps
+     - 421.7 ps
+     - 483.1 ps
+     - 129.3 ps
    * - ``fabric_clk``
      - SS
-     - 317.7 ps
-     - 322.9 ps
-     - 24.9 ps
+     - 277.2 ps
+     - 281.9 ps
+     - 15.8 ps
    * - ``fabric_clk``
      - FF
-     - 220.9 ps
-     - 225.5 ps
-     - 21.4 ps
+     - 188.6 ps
+     - 193.1 ps
+     - 11.4 ps
 
-The insertion changes by 185 ps between SS and FF on ``core_clk``, so a neighbour whose own insertion scales differently sees the difference as skew at one corner, and the chip's clock uncertainty must cover it.
-The hand-off constraints put the ``core_clk`` reference register at 603.1 ps at SS and 420.7 ps at FF (section Hand-off constraints).
+The insertion changes by 186 ps between SS and FF on ``core_clk``, so a neighbour whose own insertion scales differently sees the difference as skew at one corner, and the chip's clock uncertainty must cover it.
+Flat timing of T10 puts the ``core_clk`` reference register at 607.9 ps at SS (``u_east_column.east_lane_q[303]``) and 421.7 ps at FF (``u_west_column.west_lane_q[687]``), since each corner picks its own (``runs/flat_routed.txt``).
 The Liberty views of the top carry the minimum and maximum clock tree paths of both clocks, so chip-level timing takes the insertion from them.
 
 Inside the block ``core_clk`` runs from a trunk to 17 taps: one at each partition's clock pin, one for each column stretch and one for each flank of the replay strip.
-The tap report of the final layout (``runs/taps_top_routed.txt``, run T9, nominal delays without derates) gives:
+The tap report of the final layout (``runs/taps_top_routed.txt``, run T10, nominal delays without derates) gives:
 
 .. list-table::
    :header-rows: 1
@@ -117,28 +117,28 @@ The tap report of the final layout (``runs/taps_top_routed.txt``, run T9, nomina
      - SS
      - FF
    * - quarters' clock pins
-     - 329.1 to 335.1 ps
-     - 219.5 to 227.6 ps
+     - 324.6 to 337.0 ps
+     - 217.5 to 225.0 ps
    * - replay partition's clock pin
-     - 322.3 ps
-     - 216.2 ps
+     - 320.3 ps
+     - 214.5 ps
    * - west column stretches
-     - 299.6 to 321.6 ps
-     - 215.8 to 239.7 ps
+     - 300.3 to 319.4 ps
+     - 213.8 to 236.7 ps
    * - east column stretches
-     - 295.4 to 324.7 ps
-     - 215.0 to 233.7 ps
+     - 303.4 to 322.4 ps
+     - 213.1 to 230.3 ps
    * - flanks of the replay strip
-     - 319.5 to 323.6 ps
-     - 213.4 to 213.9 ps
+     - 317.7 to 321.6 ps
+     - 212.1 to 212.4 ps
    * - spread of all taps
-     - 39.7 ps
-     - 26.3 ps
+     - 36.7 ps
+     - 24.6 ps
    * - flops of both levels, earliest to latest
-     - 450.7 to 662.8 ps
-     - 292.7 to 468.6 ps
+     - 480.2 to 693.0 ps
+     - 309.9 to 490.7 ps
 
-The latest flop sets the block's insertion at 662.8 ps at SS, 13 ps over its 650 ps limit (a known miss, below).
+The latest flop sets the block's insertion at 693.0 ps at SS, 43 ps over its 650 ps limit (a known miss, below).
 The taps themselves are the block's concern, and their spread is a known miss (below).
 
 Hand-off constraints
@@ -360,15 +360,15 @@ The pads do not carry equal currents. The west column alone draws 48 mW, and 7.5
 Known limitations
 -----------------
 
-* The design is not signed off. In the release run (release 1.0, layout T9, ``runs/release_1_0.rst``) the top fails on static IR drop, clock port skew and one pin's slew, and the misses below stand in the pending list of the sign-off configuration.
+* The design is not signed off. In the whole run of layout T10 (``runs/signoff_frb_top.txt``) the top fails on setup at SS (-20.8 ps on 44 endpoints), static IR drop, clock port skew and five pins' slew, and the misses below stand in the pending list of the sign-off configuration.
 * We count the replay rate as replay transfers per east slot without a pass-through request, from a wave's first replay transfer to its last. One-line entries leave at no more than about 0.44 lines per core cycle, because each of the four hold buffers is busy for about nine cycles from its read to the issue of its line (review row S8, open). With the west port idle that is also their best rate per slot, at least about 2.3 cycles an entry. This bound is from analysis, and no bench run measures one-line entries alone. Bench run ``replay`` reads 0.844 with one- and two-line entries behind full west traffic (release 1.0 sign-off run of the replay partition).
-* Static IR drop at the top reads 16.9% (VDD) and 15.4% (VSS) against the top's 2%, worst at a clock buffer of the west column near quarter 0. The drop lies in the M8 and M9 mesh, the M5 straps, the stacks and the rails. A denser mesh read 5.2% and 5.9% on the old routes, but taken through routing it lost 214 ps of setup, so it is not in the layout. A denser bump array would lower only the part of the drop in the M8 and M9 mesh.
-* The top's port registers spread 57.2 ps (59.5 ps at TT, 61.5 ps at FF) from their mean at SS against 47.6 ps. The west column is clocked early and the east column late by design, and the column trees spread under each tap.
-* ``load_slew25134/A`` reads 343.5 ps of slew at SS (329.2 ps at TT, 322.0 ps at FF) against 320 ps.
-* The taps spread over 39.7 ps at SS against 15 ps, and the latest flop arrives at 662.8 ps against 650 ps (``runs/taps_top_routed.txt``).
-* Flat timing of both levels misses hold by 0.3 ps at FF on the output ``east_lane[2387]``, whose budget is 0 ps (``runs/flat_routed.txt``).
-* Hold cells take 13.89% of the top's cell area against 7% (``runs/targets_routed.txt``), mostly at the west lane inputs and east lane outputs.
-* Skew between the east column and quarters 0, 1 and 3 reads 127.1, 131.6 and 122.3 ps, and between the west column and quarter 3 131.2 ps, against 120 ps (flat, ``runs/targets_routed.txt``). By the partitions' views, quarters 1 and 2, both flanks and the east column's stretch beside the replay partition also read 123.5 to 135.9 ps against the replay partition.
+* Static IR drop at the top reads 16.7% (VDD) and 15.4% (VSS) against the top's 2% (layout T10), worst at a clock buffer of the west column near quarter 0. The drop lies in the M8 and M9 mesh, the M5 straps, the stacks and the rails. A denser mesh read 5.2% and 5.9% on the old routes, but taken through routing it lost 214 ps of setup, so it is not in the layout. A denser bump array would lower only the part of the drop in the M8 and M9 mesh.
+* The top's port registers spread 72.4 ps (66.9 ps at TT, 67.9 ps at FF) from their mean at SS against 47.6 ps (layout T10). The west column is clocked early and the east column late by design, and the column trees spread under each tap.
+* Five pins read over 320 ps of slew at SS, the worst ``load_slew55220/A`` at 431.9 ps (427.1 ps at TT, 425.2 ps at FF); their drivers have no larger size and their wires no site for a split near the middle.
+* The taps spread over 36.7 ps at SS against 15 ps, and the latest flop arrives at 693.0 ps against 650 ps (``runs/taps_top_routed.txt``).
+* Flat timing of both levels misses setup at SS by up to 20.3 ps on 47 endpoints, 43 inside the top (the core reset's path to ``u_east_column.lane_reset_n_q[0]`` and quarter outputs into the east column) and 4 at its ports; hold is met by 1.0 ps at FF (``runs/flat_routed.txt``).
+* Hold cells take 13.96% of the top's cell area against 7% (``runs/targets_routed.txt``), mostly at the west lane inputs and east lane outputs.
+* Skew between the east column and quarters 0 to 3 reads 121.5, 165.6, 134.5 and 120.5 ps, and between the west column and quarter 2 128.5 ps, against 120 ps (by the partitions' views, ``runs/targets_routed.txt``).
 * Scan chains 0 to 3 enter quarter 0 straight from their ports, with no register of the top between. The tester's timing meets a flop of quarter 0 directly, across the whole of quarter 0 from the north edge to its inner edge, in shift (timing reports of the top's group run on T4: setup +6328.6 ps at SS, hold +179.1 ps at FF). In functional mode their setup is false and only their hold is timed.
 * The bump array is an assumption of the block, as the power section says, and the feed points lie on the straps of the present floorplan and must move with them.
 * The SRAM views are typical only, so the timing figures of paths through an SRAM are estimates, derated by 10%.

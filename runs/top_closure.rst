@@ -50,6 +50,9 @@ Runs
    * - T9 (release 1.0)
      - T8 with the slew rounds after the setup repair run until no driver changes (commit 238d1c2), built from a fresh clone of commit 0353cb3 by ``make release``
      - flow: setup +11.2 ps, hold +3.6 ps, 58,160 cells, hold cells 13.89%. Sign-off's release run (``runs/release_1_0_frb_top.txt``): SIGNOFF FAIL, 27 checks pass, setup +19.7 ps and hold +2.6 ps over every mode and corner, clock slew met at every register pin, DRC clean on the default draw; failed: IR 16.9% and 15.4%, port skew 57.2 ps, and ``load_slew25134/A`` at 343.5 ps (SS), 329.2 ps (TT) and 322.0 ps (FF). The eight rounds after the repair upsized its drivers five times and split the wire three times, and each split buffer was legalised beside the last one, in the channel between quarters 0 and 1, since the wire's middle lies over quarter 1 (review S23). Own checks: flat hold -0.3 ps at FF on ``east_lane[2387]``, tap spread 39.7 ps, insertion 662.8 ps, the west column 131.2 ps from quarter 3 (the split clock wire, review S24)
+   * - T10
+     - the RTL of 79639ab (S25, S26) and the replay partition's SRAM clock level at SS (S27), with the column trees built for skew alone (S28), the ECO's sized-up drivers PLACED and far split buffers taken out (S29), and stage ``10_trim`` after the ECO (S30); flow of commit acd9109, DEF md5 a9c75748
+     - flow: setup -20.9 ps, hold -0.2 ps, 59,158 cells, hold cells 13.96%, two pins over the slew limit at SS (416.5 and 344.4 ps). Sign-off's whole run with ``--record`` (``runs/signoff_frb_top.txt``, 10 cores): SIGNOFF FAIL, 25 checks pass, setup -20.8 ps at SS in ``func`` on 44 endpoints, hold +1.3 ps, DRC clean on the default draw, LVS, equivalence, gate-level runs, mutants and crossings pass; open: IR 16.7% and 15.4%, port skew 72.4 ps, five pins over the slew limit at SS (worst ``load_slew55220/A`` 431.9 ps). Own checks (``runs/targets_routed.txt``, ``runs/taps_top_routed.txt``, ``runs/flat_routed.txt``): tap spread 36.7 ps, insertion 693.0 ps, the east column 120.5 to 165.6 ps from the quarters beside it and the west column 128.5 ps from quarter 2, flat setup -20.3 ps on 47 endpoints and hold +1.0 ps
 
 The ECO's split buffers land where the legaliser finds room, up to 70 um from the wire's middle where the middle lies over a partition.
 
@@ -72,6 +75,28 @@ With ``extraction_from_def`` the top's ECO and final stages now write DEF, extra
 A DEF read back into the router and extracted there still gave the ladder, so the router's extraction can't stand in for this step.
 The ECO then runs up to eight slew rounds, a buffer that splits a wire into a partition's pin stands at the pin (halfway put it beyond the far edge of quarter 1, 130 um from the pin), and a setup repair at a 10 ps margin follows, with sizing and buffers but no clock changes.
 The hold stage keeps the router's extraction: with sign-off's, its repair put a hold cell on a 70 um wire into ``u_west_column.west_lane_q[910]`` and setup fell to -219.6 ps, so that trial (T5b) was stopped.
+
+Layout T10
+----------
+
+The RTL of 79639ab mends two faults of the fabric domain (review S25 and S26), and the replay partition's SRAM clock level now aims at SS (S27), which changes its timing views.
+With both, the flow of T9 no longer routed the top: the global route overflowed after the repairs, worst in the west column beside quarter 3.
+The cause was one clock tree, which the builder, working against the data paths, made of 912 buffers for 968 registers and 50 mm of wire; built for skew alone it takes 377 buffers and 23.9 mm, and the global route then ends within capacity (S28).
+The ECO's first rounds then left 10 M1 shorts where a clock buffer sized up in place overlapped its neighbour, and its rounds after the setup repair stacked twelve split buffers on one link wire to quarters 0 and 1, which ended the ECO at -180.7 ps; both are mended (S29).
+The ECO's setup repair stopped at -26.5 ps on east outputs whose hold cells had become idle once the budgets' reference register moved, so a stage after the ECO takes such cells out (S30).
+
+.. code-block:: text
+
+   ECO setup -88.1 ps at SS
+   ECO setup -25.9 ps at SS after the repair
+   ECO end: setup -16.1 ps at SS, hold -4.0 ps at FF
+   TRIM 186 paths under the setup margin of 10 ps
+   TRIM 131 hold cells taken out on 131 paths
+   TRIM end: setup -20.9 ps at SS, hold -0.2 ps at FF
+
+T10 does not reach T9's timing.
+What is left under the margin is mostly the core reset's path from ``core_rst_n`` to ``u_east_column.lane_reset_n_q[0]`` (20 repair buffers across the die) and quarter outputs into the east column, whose registers the trees built for skew alone clock later than T9's (the east column stretch beside quarter 1 spreads from 619.3 to 693.0 ps at SS).
+The port budgets' reference register is chosen in each corner on its own (``u_east_column.east_lane_q[303]`` at SS and ``u_west_column.west_lane_q[687]`` at FF in the flat run), which is how hold cells sized against one choice turn idle against another.
 
 Before and after
 ----------------

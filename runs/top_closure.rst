@@ -109,23 +109,28 @@ Before and after
      - T4
      - T5
      - T9 (release 1.0)
+     - T10
    * - setup / hold, sign-off (ps)
      - +6.3 / +3.5
      - -2.0 / +1.8 (whole run)
      - +19.7 ps / +2.4 ps (whole run)
      - +19.7 / +2.6 (release run)
+     - -20.8 / +1.3 (whole run)
    * - pins over the slew limit at SS, sign-off
      - 3
      - 3
      - 1
      - 1 (343.5 ps; over at TT and FF too)
+     - 5 (431.9 ps worst)
    * - clock pins over 60 ps at TT, sign-off
      - not read
      - 1 (66.6 ps)
      - 1 (66.5 ps)
      - 0
+     - 0
    * - equivalence, RTL check of quarter 0's scan inputs
      - fail
+     - pass
      - pass
      - pass
      - pass
@@ -134,21 +139,25 @@ Before and after
      - 13.90%
      - 13.89%
      - 13.89%
+     - 13.96%
    * - cells of the top
      - 61,066
      - 58,145
      - 58,152
      - 58,160
+     - 59,158
    * - tap spread at SS / latest flop
      - 55.1 / 663.6 ps
      - 39.8 / 647.0 ps (router's extraction)
      - 41.6 / 663.2 ps (sign-off's extraction)
      - 39.7 / 662.8 ps
+     - 36.7 / 693.0 ps
    * - flat timing, func SS setup / FF hold
      - -62.7 / -37.4 ps
      - +1.7 / +10.0 ps
      - +5.7 / +1.5 ps
      - +8.5 / -0.3 ps
+     - -20.3 / +1.0 ps
 
 T5's clock figures are read on the extraction that sign-off uses, which prices the long clock wires slower than the router's, so its latest flop is 16 ps later than T4's on the same trees.
 

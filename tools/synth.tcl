@@ -38,8 +38,10 @@ if {$level eq "frb_top"} {
 }
 
 # RTL
-set sources [list rtl/frb_pkg.sv]
-foreach file [lsort [glob rtl/*.sv]] {
+# RTL_DIR names another copy of the RTL, as for the release's netlist that the top's layout starts from.
+set rtl [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set sources [list $rtl/frb_pkg.sv]
+foreach file [lsort [glob $rtl/*.sv]] {
   if {$file ni $sources} {
     lappend sources $file
   }

@@ -1,7 +1,8 @@
 # SYNTHESIS
 SYNTH := gatesyn
 SYNTH_THREADS ?= 4
-SYNTH_RTL := $(wildcard rtl/*.sv)
+RTL_DIR ?= rtl
+SYNTH_RTL := $(wildcard $(RTL_DIR)/*.sv)
 
 # Level $(1) into folder $(2), with the defines $(3); on failure show the log's end. A netlist
 # that comes out the same as the one before keeps its date, so that an RTL change in one level
@@ -10,7 +11,7 @@ define synth_level
 	@mkdir -p $(2)/synth
 	@echo "synthesis $(1): $(2)/synth.v"
 	@if [ -f $(2)/synth.v ]; then cp -p $(2)/synth.v $(2)/synth/previous.v; else rm -f $(2)/synth/previous.v; fi
-	@SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) --run-record $(2)/synth/run.json tools/synth.tcl $(1) $(2) $(3) \
+	@SYNTH_THREADS=$(SYNTH_THREADS) RTL_DIR=$(RTL_DIR) $(SYNTH) --run-record $(2)/synth/run.json tools/synth.tcl $(1) $(2) $(3) \
 	  > $(2)/synth/synth.log 2>&1 || { tail -n 30 $(2)/synth/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(2)/synth/synth.log
 	@if [ -f $(2)/synth/previous.v ] && cmp -s $(2)/synth.v $(2)/synth/previous.v; then \

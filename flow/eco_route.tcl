@@ -37,7 +37,7 @@ set drc_report $results/reports/10_eco_drc.rpt
 set ::eco_unsplit {}
 proc slew_rounds {rounds} {
   global eco_split_buffer eco_sizes hold_cells drc_report signal_bottom_layer top_layer results \
-    eco_clock_sink_slew_limit eco_clock_split_buffer eco_split_reach
+    eco_clock_sink_slew_limit eco_clock_split_buffer eco_split_reach eco_sized_firm_placed
   set block [ord::get_db_block]
   set upsized 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -216,7 +216,7 @@ proc slew_rounds {rounds} {
       $inst setDoNotTouch 0
       $inst swapMaster $larger
       # A larger clock buffer can overlap its neighbour, and the legaliser moves no FIRM cell.
-      if {[$inst getPlacementStatus] eq "FIRM"} {
+      if {$eco_sized_firm_placed && [$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED
       }
       puts "ECO $name: $master to [$larger getName]"
@@ -230,14 +230,15 @@ proc slew_rounds {rounds} {
     detailed_placement
 
     # A split buffer that the legaliser put far from its wire's middle, as where the middle lies
-    # over a partition, splits nothing: round after round it stacked up beside the last one and
-    # lengthened the path by up to 700 ps. It is taken out again, and its driver is not split anew.
+    # over a partition, splits nothing: round after round it can stack up beside the last one and
+    # lengthen the path by up to 700 ps. Where eco_split_reach is set, such a buffer is taken out
+    # again, and its driver is not split anew.
     set far {}
     dict for {buffer_name split} $splits {
       lassign $split driver middle_x middle_y
       lassign [[$block findInst $buffer_name] getLocation] x y
       set distance [expr {abs([micron $x] - $middle_x) + abs([micron $y] - $middle_y)}]
-      if {$distance > $eco_split_reach} {
+      if {$eco_split_reach > 0 && $distance > $eco_split_reach} {
         lappend far $buffer_name
         dict set ::eco_unsplit $driver 1
         puts "ECO $buffer_name stands [format %.1f $distance] um from its wire's middle and is taken out"

@@ -18,18 +18,30 @@ pnr_env = LEVEL=$(1) RESULTS=$(call pnr_results,$(1)) BUILD=$(BUILD) \
   PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) LAYOUT_HOOKS=$(PNR_HOOKS) OPENROAD=$(OPENROAD)
 pnr_common = flow/load.tcl flow/settings/kit.tcl flow/settings/$(1).tcl $(call PNR_SDC,$(1)) $(PNR_HOOKS)
 
+# RELEASE BASE OF THE TOP
+# The top's layout is release 1.0's with an ECO. Its stages up to 10_eco lay out the release's
+# netlist, synthesized from the RTL with flow/release/rtl.patch taken back, against the partitions'
+# views of that release; 10_mend brings the routed layout to the current netlist and views. The
+# replay partition is laid out once more with the release's settings (flow/release/settings.tcl);
+# the quarter is unchanged since the release, so its views are the current ones.
+RELEASE := $(BUILD)/release
+TOP_RELEASE_STAGES := $(PNR_STAGES) 8_cts 9_groute 10_route 10_hold 10_eco
+pnr_netlist = $(if $(filter frb_top,$(1)),$(RELEASE)/frb_top/synth.v,$(BUILD)/$(1)/synth.v)
+pnr_release_env = $(if $(and $(filter frb_top,$(1)),$(filter $(2),$(TOP_RELEASE_STAGES))),\
+  NETLIST=$(RELEASE)/frb_top/synth.v PARTITION_BUILD=$(RELEASE))
+
 # Run one stage and keep its log; on failure show the log's end.
 define pnr_stage
 	@mkdir -p $(call pnr_results,$(1))/logs
 	@echo "layout $(1): $(2)"
-	@$(call pnr_env,$(1)) $(PNR) $(3) > $(call pnr_results,$(1))/logs/$(2).log 2>&1 || \
+	@$(call pnr_env,$(1)) $(call pnr_release_env,$(1),$(2)) $(PNR) $(3) > $(call pnr_results,$(1))/logs/$(2).log 2>&1 || \
 	  { tail -n 30 $(call pnr_results,$(1))/logs/$(2).log; exit 1; }
 endef
 
 .SECONDEXPANSION:
 
 # STAGES
-$(BUILD)/%/pnr/1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl $$(call pnr_common,$$*)
+$(BUILD)/%/pnr/1_floorplan.odb: $$(call pnr_netlist,$$*) flow/floorplan.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,1_floorplan,flow/floorplan.tcl)
 
 $(BUILD)/%/pnr/2_io.odb: $(BUILD)/%/pnr/1_floorplan.odb flow/io.tcl flow/pin_plan.tcl $$(call pnr_common,$$*)
@@ -62,8 +74,25 @@ $(BUILD)/%/pnr/views.done: $(BUILD)/%/pnr/11_final.odb flow/abstract.tcl flow/ti
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@touch $@
 
-# The top places the partitions by their abstracts and times them by their slow views.
-$(BUILD)/frb_top/pnr/1_floorplan.odb: $(foreach p,$(PNR_PARTITIONS),$(BUILD)/$(p)/pnr/views.done)
+# The top places the partitions by their abstracts and times them by their slow views, those of
+# the release up to its ECO.
+$(BUILD)/frb_top/pnr/1_floorplan.odb: $(foreach p,$(PNR_PARTITIONS),$(RELEASE)/$(p)/pnr/views.done)
+
+# The release's RTL, and a make of its own for the release's top netlist and replay partition.
+# It runs each time and leaves its results' dates alone where nothing changed.
+$(RELEASE)/rtl.stamp: $(SYNTH_RTL) flow/release/rtl.patch
+	@rm -rf $(RELEASE)/rtl && mkdir -p $(RELEASE)/rtl
+	@cp $(SYNTH_RTL) $(RELEASE)/rtl/
+	@patch -R -s -p1 -d $(RELEASE) < flow/release/rtl.patch
+	@touch $@
+
+.PHONY: release-always
+$(RELEASE)/frb_top/synth.v $(RELEASE)/frb_replay/pnr/views.done: $(RELEASE)/rtl.stamp release-always
+	@SETTINGS_TRIAL=flow/release/settings.tcl $(MAKE) --no-print-directory BUILD=$(RELEASE) \
+	  RTL_DIR=$(RELEASE)/rtl $@
+
+$(RELEASE)/frb_quarter/pnr/views.done: $(BUILD)/frb_quarter/pnr/views.done
+	@mkdir -p $(RELEASE) && ln -sfn ../frb_quarter $(RELEASE)/frb_quarter
 
 $(BUILD)/%/pnr/placed.png: $(BUILD)/%/pnr/7_placed.odb scripts/save_picture.tcl
 	@$(call pnr_env,$*) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/save_picture.tcl \

@@ -4,9 +4,14 @@ set results $::env(RESULTS)
 set build $::env(BUILD)
 source flow/settings/kit.tcl
 source flow/settings/$level.tcl
-# A trial run may name a file of its own whose settings take the place of the level's.
+# A trial run, or the release build of flow/release, may name a file of its own whose settings take
+# the place of the level's.
 if {[info exists ::env(SETTINGS_TRIAL)]} {
   source $::env(SETTINGS_TRIAL)
+}
+# The top's stages up to its ECO read the partitions' views of the release (flow/flow.mk).
+if {[info exists ::env(PARTITION_BUILD)]} {
+  set build $::env(PARTITION_BUILD)
 }
 file mkdir $results $results/reports
 set_thread_count $::env(THREADS)

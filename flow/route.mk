@@ -1,7 +1,7 @@
 # CLOCK TREE, ROUTING AND HAND-OFF
 # The stages after placement follow the pattern of flow/flow.mk, one database each.
 
-ROUTE_STAGES := 8_cts 9_groute 10_route 10_hold 10_eco 10_trim 11_final
+ROUTE_STAGES := 8_cts 9_groute 10_route 10_hold 10_eco 10_mend 11_final
 PYTHON_EXE ?= python3
 .SECONDARY: $(foreach l,$(PNR_LEVELS),$(foreach s,$(ROUTE_STAGES),$(BUILD)/$(l)/pnr/$(s).odb))
 
@@ -26,12 +26,13 @@ $(BUILD)/%/pnr/10_hold.odb: $(BUILD)/%/pnr/10_route.odb flow/eco_hold.tcl $$(cal
 $(BUILD)/%/pnr/10_eco.odb: $(BUILD)/%/pnr/10_hold.odb flow/eco_route.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,10_eco,flow/eco_route.tcl)
 
-# At the top, hold cells that a later choice of the budgets' reference register made idle are
-# taken out where they cost setup.
-$(BUILD)/frb_top/pnr/10_trim.odb: $(BUILD)/frb_top/pnr/10_eco.odb flow/eco_trim.tcl $(call pnr_common,frb_top)
-	$(call pnr_stage,frb_top,10_trim,flow/eco_trim.tcl)
+# At the top, the functional ECO from the release's routed layout to the current netlist, timed
+# with the partitions' current views (flow/flow.mk, RELEASE BASE OF THE TOP).
+$(BUILD)/frb_top/pnr/10_mend.odb: $(BUILD)/frb_top/pnr/10_eco.odb $(BUILD)/frb_top/synth.v flow/eco_mend.tcl \
+  flow/eco_patch.py $(foreach p,$(PNR_PARTITIONS),$(BUILD)/$(p)/pnr/views.done) $(call pnr_common,frb_top)
+	$(call pnr_stage,frb_top,10_mend,flow/eco_mend.tcl)
 
-$(BUILD)/frb_top/pnr/11_final.odb: $(BUILD)/frb_top/pnr/10_trim.odb
+$(BUILD)/frb_top/pnr/11_final.odb: $(BUILD)/frb_top/pnr/10_mend.odb
 
 $(BUILD)/%/pnr/11_final.odb: $(BUILD)/%/pnr/10_eco.odb flow/finish.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,11_final,flow/finish.tcl)

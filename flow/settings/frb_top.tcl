@@ -78,14 +78,14 @@ set eco_clock_sink_slew_limit 60
 set eco_clock_split_buffer BUFx12f_ASAP7_75t_SL
 # Lane and link wires driven by a BUFx24 or a partition's output pin were still over the limit.
 set eco_split_buffer BUFx12f_ASAP7_75t_R
-set eco_split_reach 20               ;# um; a split buffer legalised further from its wire's middle is taken out
 # Sign-off's extraction makes a long straight wire one resistor, and read 420 ps of slew and 20 ps
 # more delay on such wires than the router's own extraction, so the ECO and final stages extract as
 # sign-off does.
 set extraction_from_def 1
 set eco_rounds 8
+set eco_sized_firm_placed 0         ;# as in release 1.0, whose routed layout the top's ECO to the current netlist starts from
 set eco_setup_margin 10
-set final_input 10_trim             ;# the final stage starts from the hold-cell trim after the ECO
+set final_input 10_mend             ;# the final stage starts from the ECO to the current netlist (flow/flow.mk)
 set eco_hold_ports {west_lane*}
 set eco_hold_margin 16              ;# sign-off read the west lane inputs about 6 ps worse than the flow
 
@@ -149,10 +149,6 @@ set clock_bottom_layer M6
 # The columns' registers face ports whose hold budget counts from the registers' mean arrival.
 set clock_skew_limit 30
 set keep_clock_tree 1
-# The column stretches' trees are built for skew alone. Built against the data paths, the stretch
-# of the west column beside quarter 3 took 912 buffers for 968 registers and 50 mm of wire, and
-# the global route overflowed in that corner.
-set clock_tree_options {-no_timing}
 
 
 # ROUTING

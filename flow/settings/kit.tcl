@@ -75,6 +75,8 @@ set sram_clock_buffer BUFx4_ASAP7_75t_R
 set sram_clock_corner ff            ;# corner at which sram_clock_lead is measured
 set clock_skew_limit 60            ;# ps, within a partition
 set clock_tree_options {}
+set eco_sized_firm_placed 1         ;# a FIRM cell that the ECO sizes up turns PLACED, so that the legaliser may move it
+set eco_split_reach 0               ;# um; a split buffer legalised further from its wire's middle is taken out (0: none)
 set keep_clock_tree 0
 set fence_reach 0                  ;# um; repair buffers this near a fence join it (0: only clock and hold cells join)
 set spread_registers {}             ;# registers whose wide fan-out is shared out among buffers before repair

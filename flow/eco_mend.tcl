@@ -1,0 +1,254 @@
+source flow/load.tcl
+
+# FUNCTIONAL ECO
+# The top's routed layout up to 10_eco is the release's (flow/flow.mk). This stage brings it to
+# the current netlist: flow/eco_patch.py compares the layout's netlist with the current synthesized
+# one on random values of their registers, ports and partition pins, and writes the least logic
+# that makes every register input, output port and partition input agree, checked again on other
+# values. The patch is applied here, its cells are legalised beside their pins, the touched nets
+# are routed again, and the layout is timed with the partitions' current views; paths that then
+# miss setup or hold are repaired as the ECO stage repairs them.
+
+# CORNERS
+define_corners ss ff
+foreach corner {ss ff} {
+  set files [concat [kit_liberty [string toupper $corner]] $sram_libs]
+  foreach partition $partitions {
+    lappend files $build/$partition/pnr/${partition}_$corner.lib
+  }
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $results/10_eco.odb
+set_routing_layers -signal $signal_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+set db [ord::get_db]
+set block [ord::get_db_block]
+set drc_report $results/reports/10_mend_drc.rpt
+set work $results/mend
+file mkdir $work
+set mend_prefix eco_mend
+set mend_fanout 8
+set mend_buffer BUFx4f_ASAP7_75t_R
+
+proc route_again {} {
+  # A call that ends with a few knots left goes on from its wires in the next one.
+  global drc_report signal_bottom_layer top_layer results
+  for {set call 1} {$call <= 3} {incr call} {
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -bottom_routing_layer $signal_bottom_layer \
+      -top_routing_layer $top_layer -verbose 1
+    set violations 0
+    if {[file exists $drc_report]} {
+      set file [open $drc_report]
+      set violations [regexp -all -line {^\s*violation type:} [read $file]]
+      close $file
+    }
+    puts "MEND route call $call: $violations router DRC violations"
+    if {$violations == 0} {
+      return
+    }
+  }
+  write_db $results/10_mend_failed.odb
+  error "$violations router DRC violations, listed in $drc_report"
+}
+
+# THE LAYOUT'S NETLIST, AND WHERE ITS CELLS AND PORTS STAND
+write_verilog $work/layout.v
+set file [open $work/positions.txt w]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  puts $file [format "%s %.3f %.3f" [$inst getName] \
+    [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  puts $file [format "%s %.3f %.3f" [$bterm getName] \
+    [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+close $file
+
+# THE PATCH
+set libraries [kit_liberty SS]
+foreach partition $partitions {
+  lappend libraries $build/$partition/pnr/${partition}_ss.lib
+}
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+if {[catch {exec $python flow/eco_patch.py --old $work/layout.v --new $::env(BUILD)/$level/synth.v \
+      --top $level --positions $work/positions.txt --liberty {*}$libraries \
+      --tcl $work/patch.tcl --report $work/patch.txt --ignore-port {scan_out*} 2>@1} output]} {
+  puts $output
+  error "the patch could not be made"
+}
+puts [join [lrange [split $output "\n"] 0 3] "\n"]
+
+set ::mend_added {}
+set ::mend_nets {}
+proc eco_add_cell {name master x y} {
+  # at the middle of its loads, where the legaliser finds it a site
+  global db block
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL"} {
+    error "no master $master for $name"
+  }
+  set inst [odb::dbInst_create $block $cell $name]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $inst setPlacementStatus PLACED
+  puts [format "MEND %s (%s) at %.2f %.2f" $name $master $x $y]
+  lappend ::mend_added $inst
+}
+
+# The database escapes brackets in names where they are not a bus index; the netlist does not.
+proc find_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+proc eco_connect {inst_name pin net_name} {
+  global block
+  set inst [find_inst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "no pin $inst_name/$pin"
+  }
+  set net [find_net $net_name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType SIGNAL
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    lappend ::mend_nets $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend ::mend_nets $net
+}
+
+proc eco_remove_cell {inst_name} {
+  global block
+  set inst [find_inst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name"
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend ::mend_nets $net
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+global_route -start_incremental
+source $work/patch.tcl
+global_connect
+
+# A new net with more loads than mend_fanout gets a buffer for each group of that many loads,
+# grouped along the rows, at the group's middle.
+set buffered 0
+foreach net [$block getNets] {
+  if {![string match "${mend_prefix}_*" [$net getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $y $x [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] <= $mend_fanout} {
+    continue
+  }
+  set sta_pins {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    dict set sta_pins [get_full_name $pin] $pin
+  }
+  set loads [lsort -real -index 0 [lsort -real -index 1 $loads]]
+  for {set first 0} {$first < [llength $loads]} {incr first $mend_fanout} {
+    set group [lrange $loads $first [expr {$first + $mend_fanout - 1}]]
+    set pins [lmap load $group {dict get $sta_pins "[[lindex $load 2] getName]/[lindex $load 3]"}]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set buffer [insert_buffer -buffer_cell $mend_buffer -load_pins $pins -location [list [micron $x] [micron $y]] \
+      -buffer_name ${mend_prefix}_fanout -net_name ${mend_prefix}_fanout_net]
+    incr buffered
+  }
+  puts "MEND [$net getName]: [llength $loads] loads in groups of $mend_fanout"
+}
+puts "MEND $buffered fan-out buffers"
+
+# Nets left with no pin lose their wires.
+set emptied 0
+foreach net [lsort -unique $::mend_nets] {
+  if {[catch {$net getName}]} {
+    continue
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr emptied
+  }
+}
+puts "MEND [llength $::mend_added] cells added, $emptied nets left empty and taken out"
+detailed_placement
+check_placement
+global_route -end_incremental
+route_again
+
+# TIMING WITH THE PARTITIONS' CURRENT VIEWS
+set ::clock_tree_built 1
+read_constraints_on_tree routes
+puts [format "MEND after the patch: setup %.1f ps at SS, hold %.1f ps at FF" \
+  [worst_slack -max -scene ss] [worst_slack -min -scene ff]]
+report_checks -path_delay max -scene ss -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scene ff -group_path_count 3 -digits 1
+
+set repaired 0
+if {[worst_slack -min -scene ff] < 0} {
+  set_dont_use [repair_dont_use]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0 -skip_gate_cloning -skip_pin_swap
+  detailed_placement
+  global_route -end_incremental
+  route_again
+  extract_routes {ss ff}
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  incr repaired
+}
+if {$eco_setup_margin ne "" && [worst_slack -max -scene ss] < 0} {
+  set_dont_use [repair_dont_use]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_pin_swap -skip_last_gasp
+  detailed_placement
+  global_route -end_incremental
+  route_again
+  extract_routes {ss ff}
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  incr repaired
+}
+puts [format "MEND end: setup %.1f ps at SS, hold %.1f ps at FF, %d repairs" \
+  [worst_slack -max -scene ss] [worst_slack -min -scene ff] $repaired]
+report_check_types -max_slew -max_capacitance -violators
+
+save_stage 10_mend

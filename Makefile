@@ -96,7 +96,7 @@ CI_ROUTED := placement,macros,grid,routing,parasitics,slack
 CI_CHECKS := \
   $(foreach l,$(LEVELS),signoff-$(l) synth-$(l) equiv-$(l) early-$(l) equiv-scan-$(l) mutants-$(l) coverage-$(l)) \
   $(foreach l,$(PNR_LEVELS),route-$(l) routed-$(l)) \
-  check-floorplan check-targets-bad scan-shift scan-shift-bad four-state-netlist handoff handoff-bad
+  check-floorplan check-targets-bad scan-shift scan-shift-bad four-state-netlist handoff handoff-bad eco-patch-bad
 
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI)
@@ -149,6 +149,11 @@ $(foreach l,$(PNR_LEVELS),$(CI)/equiv-scan-$(l).pass): $(CI)/equiv-scan-%.pass: 
 $(CI)/check-floorplan.pass: $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass) $(BUILD)/frb_top/pnr/7_placed.odb
 	$(MAKE) --no-print-directory check-floorplan > $(CI)/check-floorplan.log 2>&1 || \
 	  { tail -n 20 $(CI)/check-floorplan.log; exit 1; }
+	@touch $@
+
+# The top's ECO patch check on a patch with one rewire left out.
+$(CI)/eco-patch-bad.pass: $(CI)/route-frb_top.pass
+	$(MAKE) --no-print-directory eco-patch-bad > $(CI)/eco-patch-bad.log 2>&1 || { tail -n 20 $(CI)/eco-patch-bad.log; exit 1; }
 	@touch $@
 
 # The hand-off views of every level, and their checks on broken copies.

@@ -136,11 +136,11 @@ proc eco_connect {inst_name pin net_name} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $old setDoNotTouch 0
-    lappend ::mend_nets $old
+    lappend ::mend_nets [$old getName]
     $iterm disconnect
   }
   $iterm connect $net
-  lappend ::mend_nets $net
+  lappend ::mend_nets [$net getName]
 }
 
 proc eco_remove_cell {inst_name} {
@@ -153,7 +153,7 @@ proc eco_remove_cell {inst_name} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend ::mend_nets $net
+      lappend ::mend_nets [$net getName]
       $iterm disconnect
     }
   }
@@ -193,6 +193,7 @@ foreach net [$block getNets] {
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
     set buffer [insert_buffer -buffer_cell $mend_buffer -load_pins $pins -location [list [micron $x] [micron $y]] \
       -buffer_name ${mend_prefix}_fanout -net_name ${mend_prefix}_fanout_net]
+    lappend ::mend_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
     incr buffered
   }
   puts "MEND [$net getName]: [llength $loads] loads in groups of $mend_fanout"
@@ -201,8 +202,9 @@ puts "MEND $buffered fan-out buffers"
 
 # Nets left with no pin lose their wires.
 set emptied 0
-foreach net [lsort -unique $::mend_nets] {
-  if {[catch {$net getName}]} {
+foreach name [lsort -unique $::mend_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
     continue
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -224,6 +226,40 @@ puts [format "MEND after the patch: setup %.1f ps at SS, hold %.1f ps at FF" \
 report_checks -path_delay max -scene ss -group_path_count 3 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scene ff -group_path_count 3 -digits 1
 
+# SLEW AND LOAD OF THE TOUCHED NETS
+# A net that the patch gave a far load can be slow: an index decode of the AHB slave read 406 ps
+# of slew and 195 ps of delay on its way to an output. The nets whose pins the patch changed are
+# repaired for slew and load against the ECO's limit, and every other net is left alone.
+set touched {}
+foreach name [lsort -unique $::mend_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name 1
+  }
+}
+set frozen {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend frozen $net
+  }
+}
+set_max_transition $eco_slew_limit [current_design]
+set_dont_use [repair_dont_use]
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+foreach net $frozen {
+  $net setDoNotTouch 0
+}
+puts "MEND [dict size $touched] touched nets repaired for slew and load, [llength $frozen] left alone"
+route_again
+extract_routes {ss ff}
+set_case_analysis 0 [get_ports $scan_enable_port]
+puts [format "MEND after the slew repair: setup %.1f ps at SS, hold %.1f ps at FF" \
+  [worst_slack -max -scene ss] [worst_slack -min -scene ff]]
+
 set repaired 0
 if {[worst_slack -min -scene ff] < 0} {
   set_dont_use [repair_dont_use]
@@ -236,7 +272,7 @@ if {[worst_slack -min -scene ff] < 0} {
   set_case_analysis 0 [get_ports $scan_enable_port]
   incr repaired
 }
-if {$eco_setup_margin ne "" && [worst_slack -max -scene ss] < 0} {
+if {$eco_setup_margin ne "" && [worst_slack -max -scene ss] < $eco_setup_margin} {
   set_dont_use [repair_dont_use]
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_pin_swap -skip_last_gasp

@@ -34,6 +34,20 @@ $(BUILD)/frb_top/pnr/10_mend.odb: $(BUILD)/frb_top/pnr/10_eco.odb $(BUILD)/frb_t
 
 $(BUILD)/frb_top/pnr/11_final.odb: $(BUILD)/frb_top/pnr/10_mend.odb
 
+# The patch's own check must reject a patch with one rewire left out.
+MEND_DIR := $(BUILD)/frb_top/pnr/mend
+.PHONY: eco-patch-bad
+eco-patch-bad: $(BUILD)/frb_top/pnr/10_mend.odb
+	@if $(PYTHON_EXE) flow/eco_patch.py --old $(MEND_DIR)/layout.v --new $(BUILD)/frb_top/synth.v --top frb_top \
+	    --positions $(MEND_DIR)/positions.txt --liberty $(EQUIV_LIBS) \
+	    $(foreach p,$(PNR_PARTITIONS),$(BUILD)/$(p)/pnr/$(p)_ss.lib) --ignore-port 'scan_out*' \
+	    --tcl $(MEND_DIR)/spoilt.tcl --report $(MEND_DIR)/spoilt.txt --spoil > $(MEND_DIR)/spoilt.log 2>&1; then \
+	  echo "the patch's check passed a spoilt patch"; exit 1; \
+	else \
+	  grep -h "spoilt on purpose\|check on seed 2" $(MEND_DIR)/spoilt.txt; \
+	  grep -q "endpoints still differ" $(MEND_DIR)/spoilt.txt; \
+	fi
+
 $(BUILD)/%/pnr/11_final.odb: $(BUILD)/%/pnr/10_eco.odb flow/finish.tcl $$(call pnr_common,$$*)
 	$(call pnr_stage,$*,11_final,flow/finish.tcl)
 

@@ -21,7 +21,10 @@ foreach corner {ss ff} {
   }
 }
 read_db $results/10_eco.odb
-set_routing_layers -signal $signal_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+# The patch's nets are short, and their new wires keep to the layers below mend_top_layer, since
+# wires of the patch beside the clock trunk's M6 and M7 at the fabric registers added 0.5 fF to its
+# north branch and clocked the quarters beside it 1 ps later.
+set_routing_layers -signal $signal_bottom_layer-$mend_top_layer -clock $clock_bottom_layer-$top_layer
 set db [ord::get_db]
 set block [ord::get_db_block]
 set drc_report $results/reports/10_mend_drc.rpt
@@ -53,6 +56,53 @@ proc route_again {} {
   error "$violations router DRC violations, listed in $drc_report"
 }
 
+# Each cell's master and place, to find what a step changed.
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lassign [$inst getLocation] x y
+    dict set states [$inst getName] "[[$inst getMaster] getName] $x $y [$inst getOrient]"
+  }
+  return $states
+}
+
+# The nets that a step changed are routed with every other net's wires held where they are, since
+# the router otherwise moves sound wires to make way: on a first trial it moved 665 nets, some lane
+# wires to within two tracks of the clock trunk, whose north branch then read 0.5 fF more and
+# clocked the quarters beside it 1 ps later.
+proc route_changed {before} {
+  global block
+  set changed [dict create]
+  foreach name $::mend_nets {
+    dict set changed $name 1
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set state "[[$inst getMaster] getName] $x $y [$inst getOrient]"
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set changed [$net getName] 1
+        }
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isDoNotTouch] && ![dict exists $changed [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "MEND routing [dict size $changed] changed nets with [llength $held] nets held"
+  route_again
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # THE LAYOUT'S NETLIST, AND WHERE ITS CELLS AND PORTS STAND
 write_verilog $work/layout.v
 set file [open $work/positions.txt w]
@@ -76,7 +126,7 @@ foreach partition $partitions {
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 if {[catch {exec $python flow/eco_patch.py --old $work/layout.v --new $::env(BUILD)/$level/synth.v \
       --top $level --positions $work/positions.txt --liberty {*}$libraries \
-      --tcl $work/patch.tcl --report $work/patch.txt --ignore-port {scan_out*} 2>@1} output]} {
+      --tcl $work/patch.tcl --report $work/patch.txt --ignore-port {scan_out*} --work $work 2>@1} output]} {
   puts $output
   error "the patch could not be made"
 }
@@ -160,6 +210,7 @@ proc eco_remove_cell {inst_name} {
   odb::dbInst_destroy $inst
 }
 
+set before [cell_states]
 global_route -start_incremental
 source $work/patch.tcl
 global_connect
@@ -216,7 +267,7 @@ puts "MEND [llength $::mend_added] cells added, $emptied nets left empty and tak
 detailed_placement
 check_placement
 global_route -end_incremental
-route_again
+route_changed $before
 
 # TIMING WITH THE PARTITIONS' CURRENT VIEWS
 set ::clock_tree_built 1
@@ -246,6 +297,7 @@ foreach net [$block getNets] {
 }
 set_max_transition $eco_slew_limit [current_design]
 set_dont_use [repair_dont_use]
+set before [cell_states]
 global_route -start_incremental
 repair_design
 detailed_placement
@@ -254,7 +306,7 @@ foreach net $frozen {
   $net setDoNotTouch 0
 }
 puts "MEND [dict size $touched] touched nets repaired for slew and load, [llength $frozen] left alone"
-route_again
+route_changed $before
 extract_routes {ss ff}
 set_case_analysis 0 [get_ports $scan_enable_port]
 puts [format "MEND after the slew repair: setup %.1f ps at SS, hold %.1f ps at FF" \
@@ -263,22 +315,24 @@ puts [format "MEND after the slew repair: setup %.1f ps at SS, hold %.1f ps at F
 set repaired 0
 if {[worst_slack -min -scene ff] < 0} {
   set_dont_use [repair_dont_use]
+  set before [cell_states]
   global_route -start_incremental
   repair_timing -hold -hold_margin 0 -skip_gate_cloning -skip_pin_swap
   detailed_placement
   global_route -end_incremental
-  route_again
+  route_changed $before
   extract_routes {ss ff}
   set_case_analysis 0 [get_ports $scan_enable_port]
   incr repaired
 }
 if {$eco_setup_margin ne "" && [worst_slack -max -scene ss] < $eco_setup_margin} {
   set_dont_use [repair_dont_use]
+  set before [cell_states]
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_pin_swap -skip_last_gasp
   detailed_placement
   global_route -end_incremental
-  route_again
+  route_changed $before
   extract_routes {ss ff}
   set_case_analysis 0 [get_ports $scan_enable_port]
   incr repaired
@@ -287,4 +341,5 @@ puts [format "MEND end: setup %.1f ps at SS, hold %.1f ps at FF, %d repairs" \
   [worst_slack -max -scene ss] [worst_slack -min -scene ff] $repaired]
 report_check_types -max_slew -max_capacitance -violators
 
+set_routing_layers -signal $signal_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 save_stage 10_mend

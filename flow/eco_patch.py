@@ -21,13 +21,17 @@ Usage: eco_patch.py --old LAYOUT.v --new SYNTH.v --top TOP --positions POS --lib
 """
 import argparse
 import fnmatch
+import os
+import subprocess
 import gzip
 import random
 import re
 import sys
 from collections import defaultdict
 
-WIDTH = 4096
+CHUNK = 4096                  # values of one chunk share each source's bias
+CHUNKS = 16
+WIDTH = CHUNK * CHUNKS
 MASK = (1 << WIDTH) - 1
 
 
@@ -309,13 +313,17 @@ class Model:
         outputs = [p for p, (d, f) in self.library[master]['pins'].items() if d == 'output']
         return len(outputs) == 1 and (self.library[master]['pins'][outputs[0]][1] or '').strip() == 'A'
 
-    def simulate(self, values):
+    def support(self, index):
+        """Sources that each net's logic reads, as a set of bits (index: source key -> bit)."""
+        return self.simulate(lambda key: 1 << index.setdefault(key, len(index)), reads=True)
+
+    def simulate(self, values, reads=False):
         """Signature of every net, from the sources' values (key -> int)."""
         signature = {}
         for net, key in self.sources.items():
             signature[net] = values(key)
         signature["1'b0"] = 0
-        signature["1'b1"] = MASK
+        signature["1'b1"] = 0 if reads else MASK
         pending = {}
         ready = []
         for name, (master, pins) in self.netlist.instances.items():
@@ -338,6 +346,12 @@ class Model:
             master, pins = self.netlist.instances[name]
             if master == '=':
                 outputs = {'Y': signature[pins['A']]}
+            elif reads:
+                union = 0
+                for pin, net in pins.items():
+                    if self.pin_direction(master, pin) != 'output':
+                        union |= signature[net]
+                outputs = {pin: union for pin in pins if self.pin_direction(master, pin) == 'output'}
             else:
                 v = {pin: signature[net] for pin, net in pins.items() if self.pin_direction(master, pin) != 'output'}
                 outputs = {}
@@ -398,13 +412,111 @@ def symmetric_classes(model, master, output, inputs):
     return classes
 
 
+def write_cone(model, net, inputs, path):
+    """The logic before one net as BLIF, with the given sources (key -> name) as its inputs."""
+    lines = ['.model cone', '.inputs ' + ' '.join(sorted(inputs.values())), '.outputs endpoint']
+    names = {}
+    seen = set()
+    stack = [net]
+
+    def name(n):
+        if n in model.sources:
+            return inputs[model.sources[n]]
+        return names.setdefault(n, 'n%d' % len(names))
+
+    while stack:
+        n = stack.pop()
+        if n in seen or n in model.sources:
+            continue
+        seen.add(n)
+        if n in ("1'b0", "1'b1"):
+            lines.append('.names %s' % name(n) + ('\n1' if n == "1'b1" else ''))
+            continue
+        cell, out = model.driver[n]
+        master, pins = model.netlist.instances[cell]
+        if master == '=':
+            lines.append('.names %s %s\n1 1' % (name(pins['A']), name(n)))
+            stack.append(pins['A'])
+            continue
+        ins = sorted(p for p in pins if model.pin_direction(master, p) != 'output')
+        function = model.function(master, out)
+        rows = []
+        for row in range(1 << len(ins)):
+            values = {p: (row >> i) & 1 for i, p in enumerate(ins)}
+            if function(values, 1) & 1:
+                rows.append(''.join(str((row >> i) & 1) for i in range(len(ins))) + ' 1')
+        lines.append('.names %s %s' % (' '.join(name(pins[p]) for p in ins), name(n)))
+        lines.extend(rows)
+        stack.extend(pins[p] for p in ins)
+    lines.append('.names %s endpoint\n1 1' % name(net))
+    lines.append('.end')
+    with open(path, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+
+
+def cones_equal(old, new, old_net, new_net, work):
+    """Whether two nets compute the same function of their sources, by ABC's cec."""
+    keys = set()
+    for model, net in ((old, old_net), (new, new_net)):
+        stack, seen = [net], set()
+        while stack:
+            n = stack.pop()
+            if n in seen:
+                continue
+            seen.add(n)
+            if n in model.sources:
+                keys.add(model.sources[n])
+            elif n in model.driver:
+                cell = model.driver[n][0]
+                master, pins = model.netlist.instances[cell]
+                stack.extend(v for p, v in pins.items() if model.pin_direction(master, p) != 'output')
+    inputs = {key: 's%d' % i for i, key in enumerate(sorted(keys, key=repr))}
+    write_cone(old, old_net, inputs, os.path.join(work, 'cone_old.blif'))
+    write_cone(new, new_net, inputs, os.path.join(work, 'cone_new.blif'))
+    result = subprocess.run(['yosys-abc', '-c', 'cec %s %s' % (os.path.join(work, 'cone_old.blif'),
+                                                                 os.path.join(work, 'cone_new.blif'))],
+                            capture_output=True, text=True, timeout=600)
+    text = result.stdout + result.stderr
+    if 'Networks are equivalent' in text:
+        return True
+    if 'NOT EQUIVALENT' in text.upper():
+        return False
+    raise SystemExit('ABC gave no verdict on %s:\n%s' % (new_net, text[-2000:]))
+
+
 def source_values(seed):
+    """Random values of each source, in chunks whose bits lean to 0 or 1 by a chunk's own odds.
+
+    A change that shows only under a rare condition, such as a write to one register in the first
+    cycle of a reset, needs several sources at unlikely values at once: with even odds alone,
+    4,096 values left 12 of 33 such registers looking unchanged. Each chunk gives every source one
+    of the odds 1/32, 1/8, 1/4, 1/2, 3/4, 7/8 and 31/32 of being 1, and the first chunk even odds.
+    """
     cache = {}
 
     def values(key):
         if key not in cache:
             generator = random.Random('%d:%r' % (seed, key))
-            cache[key] = generator.getrandbits(WIDTH)
+            value = 0
+            for chunk in range(CHUNKS):
+                kind = 3 if chunk == 0 else generator.randrange(7)
+                draws = [generator.getrandbits(CHUNK) for _ in range(5)]
+                if kind == 0:
+                    bits = draws[0] & draws[1] & draws[2] & draws[3] & draws[4]
+                elif kind == 1:
+                    bits = draws[0] & draws[1] & draws[2]
+                elif kind == 2:
+                    bits = draws[0] & draws[1]
+                elif kind == 3:
+                    bits = draws[0]
+                elif kind == 4:
+                    bits = draws[0] | draws[1]
+                elif kind == 5:
+                    bits = draws[0] | draws[1] | draws[2]
+                else:
+                    bits = draws[0] | draws[1] | draws[2] | draws[3] | draws[4]
+                value |= bits << (chunk * CHUNK)
+            cache[key] = value
         return cache[key]
     return values
 
@@ -419,6 +531,7 @@ def main():
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--prefix', default='eco_mend')
+    parser.add_argument('--work', default='.', help='folder for the cones that ABC compares')
     parser.add_argument('--spoil', action='store_true',
                         help='leave the first rewire out, to show the check after the patch failing')
     parser.add_argument('--ignore-port', action='append', default=[],
@@ -458,6 +571,29 @@ def main():
     say('%d output ports left out (%s)' % (len(ignored), ' '.join(arguments.ignore_port)))
     differing = sorted(key for key in new.endpoints if key not in ignored
                        and new_signature[new.endpoint_net(key)] != old_signature[old.endpoint_net(key)])
+    # An endpoint whose logic now reads a source that it did not read before is taken as changed too,
+    # since random values can miss a change that shows only under a rare condition.
+    index = {}
+    old_reads = old.support(index)
+    new_reads = new.support(index)
+    reading = sorted(key for key in new.endpoints if key not in ignored and key not in differing
+                     and new_reads[new.endpoint_net(key)] & ~old_reads[old.endpoint_net(key)])
+    # Those are decided by ABC's combinational equivalence check of the two cones.
+    proved = []
+    for key in reading:
+        if not cones_equal(old, new, old.endpoint_net(key), new.endpoint_net(key), arguments.work):
+            proved.append(key)
+    say('%d endpoints differ on random values; %d more read a new source, of which %d differ by ABC'
+        % (len(differing), len(reading), len(proved)))
+    differing = sorted(differing + proved)
+
+    # Two nets count as the same signal where they agree on the random values and read the same
+    # sources; agreement alone took a write enable gated by the reset for the ungated one.
+    def old_key(net):
+        return (old_signature[net], old_reads[net])
+
+    def new_key(net):
+        return (new_signature[net], new_reads[net])
     for key in differing:
         if key[0] == 'port':
             raise SystemExit('output port %s differs, which this patch does not mend' % key[1])
@@ -468,7 +604,7 @@ def main():
     by_signature = defaultdict(list)
     for net, value in old_signature.items():
         if net in old.driver or net in old.sources or net in ("1'b0", "1'b1"):
-            by_signature[value].append(net)
+            by_signature[(value, old_reads[net])].append(net)
 
     def place_of_net(net):
         # where a net can be tapped: its driver, its loads, or its port
@@ -518,7 +654,7 @@ def main():
                         waiting = []
                         for pin in group:
                             match = [o for o in free_old
-                                     if old_signature[old_pins[o]] == new_signature[new_pins[pin]]]
+                                     if old_key(old_pins[o]) == new_key(new_pins[pin])]
                             if match:
                                 pairing[pin] = match[0]
                                 free_old.remove(match[0])
@@ -527,7 +663,7 @@ def main():
                         for pin, other in zip(waiting, free_old):
                             pairing[pin] = other
                     differ = [pin for pin in inputs
-                              if new_signature[new_pins[pin]] != old_signature[old_pins[pairing[pin]]]]
+                              if new_key(new_pins[pin]) != old_key(old_pins[pairing[pin]])]
                     if differ and len(differ) < len(inputs):
                         for pin in differ:
                             rewires.append((old_cell, pairing[pin], old_pins[pairing[pin]], new_pins[pin]))
@@ -603,9 +739,8 @@ def main():
     def resolve(new_net, near):
         if new_net in resolved:
             return resolved[new_net]
-        value = new_signature[new_net]
         # a port or register output may also be taken from any buffered copy of it
-        candidates = by_signature.get(value, [])
+        candidates = by_signature.get(new_key(new_net), [])
         if candidates:
             def distance(net):
                 points = place_of_net(net)
@@ -687,8 +822,16 @@ def main():
     check = source_values(2)
     patched_signature = patched.simulate(check)
     check_signature = new.simulate(check)
+    patched_reads = patched.support(index)
     wrong = [key for key in new.endpoints if key not in ignored
              and check_signature[new.endpoint_net(key)] != patched_signature[patched.endpoint_net(key)]]
+    # and where the new netlist reads a source that the patched layout does not, by ABC
+    for key in new.endpoints:
+        if key in ignored or key in wrong:
+            continue
+        if new_reads[new.endpoint_net(key)] & ~patched_reads[patched.endpoint_net(key)]:
+            if not cones_equal(patched, new, patched.endpoint_net(key), new.endpoint_net(key), arguments.work):
+                wrong.append(key)
     say('%d cells added, %d pins rewired, %d cells taken out' % (len(created), len(edits), len(removed)))
     for name, master, connections in created:
         say('  add %s %s %s' % (name, master, ' '.join('%s=%s' % item for item in sorted(connections.items()))))
@@ -699,7 +842,7 @@ def main():
     if wrong:
         say('check on seed 2: %d endpoints still differ, such as %r' % (len(wrong), wrong[:5]))
         sys.exit(1)
-    say('check on seed 2: every endpoint agrees with the new netlist')
+    say('check on seed 2: every endpoint agrees with the new netlist, and those that read a new source by ABC')
 
     # Each new cell stands at the middle of its loads, new cells' loads placed first.
     load_pins = defaultdict(list)

@@ -41,7 +41,7 @@ eco-patch-bad: $(BUILD)/frb_top/pnr/10_mend.odb
 	@if $(PYTHON_EXE) flow/eco_patch.py --old $(MEND_DIR)/layout.v --new $(BUILD)/frb_top/synth.v --top frb_top \
 	    --positions $(MEND_DIR)/positions.txt --liberty $(EQUIV_LIBS) \
 	    $(foreach p,$(PNR_PARTITIONS),$(BUILD)/$(p)/pnr/$(p)_ss.lib) --ignore-port 'scan_out*' \
-	    --tcl $(MEND_DIR)/spoilt.tcl --report $(MEND_DIR)/spoilt.txt --spoil > $(MEND_DIR)/spoilt.log 2>&1; then \
+	    --tcl $(MEND_DIR)/spoilt.tcl --report $(MEND_DIR)/spoilt.txt --work $(MEND_DIR) --spoil > $(MEND_DIR)/spoilt.log 2>&1; then \
 	  echo "the patch's check passed a spoilt patch"; exit 1; \
 	else \
 	  grep -h "spoilt on purpose\|check on seed 2" $(MEND_DIR)/spoilt.txt; \

@@ -86,6 +86,7 @@ set eco_rounds 8
 set eco_sized_firm_placed 0         ;# as in release 1.0, whose routed layout the top's ECO to the current netlist starts from
 set eco_setup_margin 10
 set final_input 10_mend             ;# the final stage starts from the ECO to the current netlist (flow/flow.mk)
+set mend_top_layer M5               ;# the ECO's new wires keep below the clock trunk (flow/eco_mend.tcl)
 set eco_hold_ports {west_lane*}
 set eco_hold_margin 16              ;# sign-off read the west lane inputs about 6 ps worse than the flow
 

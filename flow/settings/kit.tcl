@@ -76,6 +76,7 @@ set sram_clock_corner ff            ;# corner at which sram_clock_lead is measur
 set clock_skew_limit 60            ;# ps, within a partition
 set clock_tree_options {}
 set eco_sized_firm_placed 1         ;# a FIRM cell that the ECO sizes up turns PLACED, so that the legaliser may move it
+set mend_top_layer M7               ;# highest layer of the functional ECO's new wires (flow/eco_mend.tcl)
 set eco_split_reach 0               ;# um; a split buffer legalised further from its wire's middle is taken out (0: none)
 set keep_clock_tree 0
 set fence_reach 0                  ;# um; repair buffers this near a fence join it (0: only clock and hold cells join)

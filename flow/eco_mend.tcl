@@ -67,9 +67,8 @@ proc cell_states {} {
 }
 
 # The nets that a step changed are routed with every other net's wires held where they are, since
-# the router otherwise moves sound wires to make way: on a first trial it moved 665 nets, some lane
-# wires to within two tracks of the clock trunk, whose north branch then read 0.5 fF more and
-# clocked the quarters beside it 1 ps later.
+# the router otherwise moves sound wires to make way: on a first trial it moved 665 nets of the
+# release's layout, lane wires among them.
 proc route_changed {before} {
   global block
   set changed [dict create]

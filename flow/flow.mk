@@ -75,8 +75,10 @@ $(BUILD)/%/pnr/views.done: $(BUILD)/%/pnr/11_final.odb flow/abstract.tcl flow/ti
 	@touch $@
 
 # The top places the partitions by their abstracts and times them by their slow views, those of
-# the release up to its ECO.
-$(BUILD)/frb_top/pnr/1_floorplan.odb: $(foreach p,$(PNR_PARTITIONS),$(RELEASE)/$(p)/pnr/views.done)
+# the release up to its ECO. It also waits for the current views, without depending on their dates,
+# so that the checks of its placed layout, which read the current abstracts, find them built.
+$(BUILD)/frb_top/pnr/1_floorplan.odb: $(foreach p,$(PNR_PARTITIONS),$(RELEASE)/$(p)/pnr/views.done) \
+  | $(foreach p,$(PNR_PARTITIONS),$(BUILD)/$(p)/pnr/views.done)
 
 # The release's RTL, and a make of its own for the release's top netlist and replay partition.
 # It runs each time and leaves its results' dates alone where nothing changed.

@@ -1,3 +1,6 @@
+# Not in the build: the flow of commit acd9109 ran this script as the top's stage 10_trim after the ECO, for
+# layout T10. The top's present layout (release 1.0's with the functional ECO of 10_mend) needs no such stage.
+
 source flow/load.tcl
 
 # CORNERS

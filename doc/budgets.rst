@@ -359,9 +359,9 @@ The replay partition's reference register is ``u_fault_table.u_masks.g_row[60].r
 Across both levels
 ------------------
 
-The budgets are only a split, so the final test is flat timing of both levels together, with each level's final netlist and extracted parasitics, clocks propagated and 5% OCV (``runs/flat_routed.txt``: layout T10 and the partitions' layouts of their whole runs).
-It misses setup at SS in ``func`` by up to 20.3 ps on 47 endpoints, 43 of them inside the top (the core reset's path to ``u_east_column.lane_reset_n_q[0]`` and quarter outputs into the east column), and meets hold by 1.0 ps at FF.
-The same run on T4's layout also gave the worst slack of every crossing between the levels, summarised here as the worst over the four quarters; on T10 the replay partition to the quarters reads +119.7 ps and +62.0 ps, and the other rows were not read again.
+The budgets are only a split, so the final test is flat timing of both levels together, with each level's final netlist and extracted parasitics, clocks propagated and 5% OCV (``runs/flat_routed.txt``: layout T11 and the partitions' layouts of their whole runs).
+It meets hold by 3.4 ps at FF and misses setup at SS in ``func`` by 13.6 ps on one top output, ``south_release_valid``, against a reference register on the trunk's north branch that shares only the trunk root with the south registers.
+The same run on T4's layout also gave the worst slack of every crossing between the levels, summarised here as the worst over the four quarters; on T11 the replay partition to the quarters reads +89.4 ps and +64.7 ps, and the other rows were not read again.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +503,7 @@ Every crossing between ``core_clk`` and ``fabric_clk`` is bounded by 952 ps, the
 
 The top's two readings differ at the east and south outputs.
 On T4 the flat timing read ``east_lane[1919]`` at +1.7 ps and ``south_release_valid`` at +3.5 ps at SS, against +88.7 ps and +61.5 ps for those groups in sign-off's reports on the same layout; the cause was not looked into.
-The layout run itself read setup +6.7 ps and hold +3.5 ps on T5, and sign-off's whole run +19.7 ps and +2.4 ps; on T9 the layout run read +11.2 ps and +3.6 ps, and sign-off's release run +19.7 ps and +2.6 ps; on T10 the layout run reads -20.9 ps and -0.2 ps, and sign-off's whole run -20.8 ps and +1.3 ps.
+The layout run itself read setup +6.7 ps and hold +3.5 ps on T5, and sign-off's whole run +19.7 ps and +2.4 ps; on T9 the layout run read +11.2 ps and +3.6 ps, and sign-off's release run +19.7 ps and +2.6 ps; on T10 the layout run read -20.9 ps and -0.2 ps, and sign-off's whole run -20.8 ps and +1.3 ps; on T11 the layout run reads +11.2 ps and +4.3 ps, and sign-off's whole run +19.7 ps and +2.9 ps.
 The west lane inputs and east lane outputs count from one reference register with no common clock path credited, so at FF the 5% derates alone open about 40 ps against their 30 ps and 0 hold budgets, and most of the top's hold cells stand there.
 
 What rests on estimates
@@ -519,5 +519,5 @@ Not measured
 
 * The top's share of a budget alone (the wire and repeaters between two partition pins) was not measured on the layout. Only the whole path is timed, by the flat run.
 * The unit delays of the derivation were not measured again on the final layouts.
-* The flat run's table of crossings between levels was read on T4's layout and, but for its first row, not again on T5, T9 or T10.
-* The top's column of port-group slacks is from T5's whole run, and was not read again on T9 or T10. T10 is a new layout of new RTL with other trees, and its overall slacks differ from T5's (above).
+* The flat run's table of crossings between levels was read on T4's layout and, but for its first row, not again on T5, T9, T10 or T11.
+* The top's column of port-group slacks is from T5's whole run, and was not read again on T9, T10 or T11. T11 is T9 with a functional ECO in the fabric domain, and its overall slacks are above.

@@ -240,18 +240,23 @@ These rows came from building and testing the design, and they are open unless t
    * - S28
      - serious
      - Built against the data paths, the tree of the west column's stretch beside quarter 3 took 912 buffers for 968 registers, 760 of them with a single load, and 50 mm of wire, and the top's global route overflowed in that corner after the repairs.
-     - Fixed. The top's column trees are built for skew alone (``clock_tree_options``): that stretch takes 377 buffers and 23.9 mm, and the global route ends within capacity. The other column stretches still take about 350 buffers each, most with a single load, which a tree with fewer, larger leaves would avoid.
+     - No longer arises: the top's layout is again release 1.0's (S31), whose trees, built against the data paths, routed. Built for skew alone (``clock_tree_options`` ``-no_timing``, which the flow of commit acd9109 sets), that stretch took 377 buffers and 23.9 mm and the global route ended within capacity, but the east column was clocked later and T10 lost setup. The setting stays at the kit's default, none.
      - ``CTS-0016`` fanout lines of ``8_cts.log``, global route of layout T10 in ``runs/top_closure.rst``
    * - S29
      - minor
      - The ECO's slew rounds size a driver up in place, and a clock buffer is FIRM, so the legaliser left a larger clock buffer overlapping its neighbour and the router reported M1 shorts at both.
-     - Fixed. A driver that the ECO sizes up is PLACED again, so the legaliser moves it clear.
+     - Fixed in the flow (``eco_sized_firm_placed``, on by default): a driver that the ECO sizes up is PLACED again, so the legaliser moves it clear. The top turns it off, since its layout up to the ECO is release 1.0's (S31), whose ECO left no such short. Split buffers legalised more than ``eco_split_reach`` from their wire's middle are taken out where that setting is given; the top gives none, as in the release.
      - ``10_eco`` of layout T10
    * - S30
      - serious
      - The port budgets count from the register nearest the mean clock arrival, and that register changes as the tree is routed. Hold cells put on the east outputs against the register of the global route (eight BUFx2 in a row, 235 ps at SS) cost setup on the final routes, where hold at FF had 117 ps to spare, and the ECO's setup repair, which removes no hold cell, left -26.5 ps.
-     - Mended by a stage after the ECO (``flow/eco_trim.tcl``), which takes such hold cells out of paths under the setup margin while each endpoint keeps its hold margin at FF. A reference register that does not move between stages would avoid the cells in the first place.
+     - Open. On T10 a stage after the ECO (``flow/eco_trim.tcl``, run by the flow of commit acd9109) took such hold cells out of paths under the setup margin while each endpoint kept its hold margin at FF. The top's layout is now release 1.0's (S31), which needs no such stage, so it is not built; the hold cells of that layout are as many as in the release (13.88% of the top's cell area). A reference register that does not move between stages would avoid the cells in the first place.
      - ``10_trim`` of layout T10
+   * - S31
+     - serious
+     - The mend of S25 and S26, two gates and one register's reset in the fabric domain, was taken through a new layout of the whole top (T10), which lost release 1.0's closure: setup -20.8 ps at SS, port skew 72.4 ps, five slew pins, insertion 693.0 ps and the east column up to 165.6 ps from quarter 1.
+     - Fixed. The top's layout is release 1.0's (T9), rebuilt byte for byte from the release's netlist and replay views, with a functional ECO on the routed database (stage ``10_mend``, ``flow/eco_patch.py``): the 82 register inputs whose function changed are mended by 27 new cells and rewired pins, proved equal to the RTL by sign-off's equivalence check. The partitions' current views time it.
+     - whole run of layout T11 in ``runs/signoff_frb_top.txt``; ``make eco-patch-bad``
 
 Review of the clock plan
 ------------------------

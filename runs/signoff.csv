@@ -38,16 +38,16 @@ frb_top,bench_replay_lines_per_slot,0.844
 frb_top,bench_requests_per_cycle,1
 frb_top,bench_workload_end_ns,1517.96
 frb_top,bench_workload_start_ns,89.964
-frb_top,cell_area_um2,9202.93
+frb_top,cell_area_um2,9287.87
 frb_top,core_area_um2,174873
 frb_top,die_area_um2,176574
 frb_top,excepted_endpoints,516
 frb_top,exceptions,27
-frb_top,hold_slack_ns,0.001259
+frb_top,hold_slack_ns,0.002875
 frb_top,max_delays_ns,0.952
 frb_top,period_ns,0.952
-frb_top,power_mw,420.108
-frb_top,setup_slack_ns,-0.020778
+frb_top,power_mw,421.778
+frb_top,setup_slack_ns,0.019707
 frb_top,synth_cells,22778
 frb_top,timed_endpoints,52572
-frb_top,wire_length_um,2.40038e+06
+frb_top,wire_length_um,2.43899e+06

@@ -53,6 +53,9 @@ Runs
    * - T10
      - the RTL of 79639ab (S25, S26) and the replay partition's SRAM clock level at SS (S27), with the column trees built for skew alone (S28), the ECO's sized-up drivers PLACED and far split buffers taken out (S29), and stage ``10_trim`` after the ECO (S30); flow of commit acd9109, DEF md5 a9c75748
      - flow: setup -20.9 ps, hold -0.2 ps, 59,158 cells, hold cells 13.96%, two pins over the slew limit at SS (416.5 and 344.4 ps). Sign-off's whole run with ``--record`` (``runs/signoff_frb_top.txt``, 10 cores): SIGNOFF FAIL, 25 checks pass, setup -20.8 ps at SS in ``func`` on 44 endpoints, hold +1.3 ps, DRC clean on the default draw, LVS, equivalence, gate-level runs, mutants and crossings pass; open: IR 16.7% and 15.4%, port skew 72.4 ps, five pins over the slew limit at SS (worst ``load_slew55220/A`` 431.9 ps). Own checks (``runs/targets_routed.txt``, ``runs/taps_top_routed.txt``, ``runs/flat_routed.txt``): tap spread 36.7 ps, insertion 693.0 ps, the east column 120.5 to 165.6 ps from the quarters beside it and the west column 128.5 ps from quarter 2, flat setup -20.3 ps on 47 endpoints and hold +1.0 ps
+   * - T11
+     - release 1.0's layout T9, rebuilt from the release's netlist and replay views, with the functional ECO of stage ``10_mend`` to the RTL of 79639ab, timed with the partitions' current views (S31); flow of commit 945f8fa, DEF md5 b48c64ae
+     - flow: setup +11.2 ps, hold +4.3 ps, 58,178 cells, hold cells 13.89%. Sign-off's whole run with ``--record`` (``runs/signoff_frb_top.txt``, 10 cores): SIGNOFF OPEN, 26 checks pass, setup +19.7 ps and hold +2.9 ps over every mode and corner, DRC clean on the default draw, LVS, equivalence, the RTL check, gate-level runs (24), mutants and crossings pass; open: IR 16.9% and 15.4%, port skew 57.0 ps, one pin over the slew limit (``load_slew25134/A``, 343.5 ps). Own checks (``runs/checks_t11.txt``): tap spread 39.7 ps, insertion 662.8 ps, the columns to the quarters beside them as on T9 (at most 131.4 ps), flat hold +3.4 ps and flat setup -13.6 ps on ``south_release_valid``
 
 The ECO's split buffers land where the legaliser finds room, up to 70 um from the wire's middle where the middle lies over a partition.
 
@@ -98,6 +101,36 @@ T10 does not reach T9's timing.
 What is left under the margin is mostly the core reset's path from ``core_rst_n`` to ``u_east_column.lane_reset_n_q[0]`` (20 repair buffers across the die) and quarter outputs into the east column, whose registers the trees built for skew alone clock later than T9's (the east column stretch beside quarter 1 spreads from 619.3 to 693.0 ps at SS).
 The port budgets' reference register is chosen in each corner on its own (``u_east_column.east_lane_q[303]`` at SS and ``u_west_column.west_lane_q[687]`` at FF in the flat run), which is how hold cells sized against one choice turn idle against another.
 
+Layout T11
+----------
+
+T10 laid the whole top out again for a mend of two gates and one register's reset in the fabric domain, and lost T9's closure (review S31).
+T11 keeps T9 and changes only that logic, by a functional ECO on T9's routed database.
+
+The base is rebuilt, not copied: stages ``1_floorplan`` to ``10_eco`` lay out the release's netlist (the RTL with ``flow/release/rtl.patch`` taken back, synthesized by the same script) against the partitions' views of the release, the replay partition being laid out once more with its release settings in ``build/release``.
+The release's netlist, the replay partition's release layout (DEF md5 7340ff84), the top's placement and global route come out byte for byte as in release 1.0, and the final stage run on the rebuilt ``10_eco`` gives T9's final DEF (md5 8a2a1127).
+
+Stage ``10_mend`` (``flow/eco_mend.tcl``) then takes the layout to the current netlist:
+
+* ``flow/eco_patch.py`` simulates the layout's netlist and the current synthesized netlist on the same 65,536 random values of their registers, ports and partition pins, in chunks whose values lean to 0 or 1, and takes as changed every register input whose function differs (89) or whose logic now reads a source it did not read before and differs by ABC's combinational equivalence check (6 of 14; the other 8 differ in form only): 95 register inputs of ``u_handshake_fabric`` (``held_*``, ``request_q``) and ``u_fabric_regs`` (``release_mask_q``, ``irq_enable_q``, ``core_reset_seen_q``).
+* It mends them with 41 new cells, 63 rewired pins and 51 cells taken out, keeping each cell whose function stays and moving whole buffer trees at their roots, and checks the patched netlist again on other values (and by ABC where a new source is read); ``make eco-patch-bad`` shows that check failing on a patch with one rewire left out.
+* The stage stands the new cells at their loads, buffers the four new nets of 14 to 32 loads (12 buffers), routes only the nets that changed with every other net held, keeps the patch's wires on M2 to M5, repairs the touched nets for slew and load (16 buffers, 10 cells resized), and times the layout with the partitions' current views.
+
+.. code-block:: text
+
+   PATCH 89 endpoints differ on random values; 14 more read a new source, of which 6 differ by ABC
+   PATCH 41 cells added, 63 pins rewired, 51 cells taken out
+   MEND routing 349 changed nets with 56100 nets held
+   MEND route call 1: 0 router DRC violations
+   MEND after the patch: setup -8.5 ps at SS, hold 4.3 ps at FF
+   MEND after the slew repair: setup 11.2 ps at SS, hold 4.3 ps at FF
+   FINAL setup WNS 11.2 ps at SS, hold WNS 4.3 ps at FF, extracted
+
+Three trials came before it.
+The first patch, judged on 4,096 even random values, missed 13 registers whose change shows only in the first cycle of a fabric reset with a write to them, and sign-off's RTL check caught them; hence the leaning values, the check of new sources by ABC, and signals counted equal only where they read the same sources.
+The router moved 665 nets of T9 to make way for the patch, and the patch's own wires ran beside the clock trunk's M6 and M7 at the fabric registers: the trunk's north branch read 0.5 fF more, the quarters beside it were clocked 1 ps later (insertion 663.6 ps, tap spread 40.6 ps), and the port budgets' reference register moved, which cost 7.6 ps of setup at the ports in the flow.
+With only the changed nets routed and the patch kept below M6, the clock figures are T9's again.
+
 Before and after
 ----------------
 
@@ -110,26 +143,31 @@ Before and after
      - T5
      - T9 (release 1.0)
      - T10
+     - T11
    * - setup / hold, sign-off (ps)
      - +6.3 / +3.5
      - -2.0 / +1.8 (whole run)
      - +19.7 ps / +2.4 ps (whole run)
      - +19.7 / +2.6 (release run)
      - -20.8 / +1.3 (whole run)
+     - +19.7 / +2.9 (whole run)
    * - pins over the slew limit at SS, sign-off
      - 3
      - 3
      - 1
      - 1 (343.5 ps; over at TT and FF too)
      - 5 (431.9 ps worst)
+     - 1 (343.5 ps; over at TT and FF too)
    * - clock pins over 60 ps at TT, sign-off
      - not read
      - 1 (66.6 ps)
      - 1 (66.5 ps)
      - 0
      - 0
+     - 0
    * - equivalence, RTL check of quarter 0's scan inputs
      - fail
+     - pass
      - pass
      - pass
      - pass
@@ -140,24 +178,28 @@ Before and after
      - 13.89%
      - 13.89%
      - 13.96%
+     - 13.89%
    * - cells of the top
      - 61,066
      - 58,145
      - 58,152
      - 58,160
      - 59,158
+     - 58,178
    * - tap spread at SS / latest flop
      - 55.1 / 663.6 ps
      - 39.8 / 647.0 ps (router's extraction)
      - 41.6 / 663.2 ps (sign-off's extraction)
      - 39.7 / 662.8 ps
      - 36.7 / 693.0 ps
+     - 39.7 / 662.8 ps
    * - flat timing, func SS setup / FF hold
      - -62.7 / -37.4 ps
      - +1.7 / +10.0 ps
      - +5.7 / +1.5 ps
      - +8.5 / -0.3 ps
      - -20.3 / +1.0 ps
+     - -13.6 / +3.4 ps
 
 T5's clock figures are read on the extraction that sign-off uses, which prices the long clock wires slower than the router's, so its latest flop is 16 ps later than T4's on the same trees.
 

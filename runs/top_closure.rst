@@ -207,7 +207,8 @@ Not checked
 -----------
 
 * The DRC group ran on the default draw of windows in each whole run and with two more draws (``--seed 2``, ``--seed 3``) on T5, 1,092 of the die's 1,820 windows in all, if no window repeats between draws (not checked).
-* T9 had the DRC group on the default draw only, in the release run; its other draws were not rerun.
+* T9 had the DRC group on the default draw only, in the release run; its other draws were not rerun. T11 too had the default draw only, in its whole run.
+* Study T12, not kept: on T11's ECO, every cell but the register on the worst path to each south output with less than 30 ps of setup at SS in the flow's timing took the SLVT flavour of its own size (18 cells, footprints and wires unchanged). The flow read setup +17.7 ps, but flat timing still read ``south_release_valid`` at -13.6 ps: the flow's worst path to that output starts at another register, since the port budgets' reference register, and with it the common clock path credited to each start, differs between the flow's session and the flat run. A repair that holds against any reference has to time the outputs without that credit.
 * The H-tree and the denser power grid are not in this layout.
 * T9 is not better than T5 on every count: it mends the clock slew pin, but the slew pin that the extra rounds were meant to mend got worse, flat hold lost 1.8 ps, and the west column moved 22 ps further from quarter 3. The release takes T9, since only it passes sign-off's clock check; the flow change for the slew pin needs the placement fix of review S23.
 * The hold stage still judges on the router's extraction, so its margin (16 ps) covers the difference to sign-off by experience, not by construction.

@@ -7,7 +7,8 @@ source flow/load.tcl
 # that makes every register input, output port and partition input agree, checked again on other
 # values. The patch is applied here, its cells are legalised beside their pins, the touched nets
 # are routed again, and the layout is timed with the partitions' current views; paths that then
-# miss setup or hold are repaired as the ECO stage repairs them.
+# miss setup or hold are repaired as the ECO stage repairs them, and the paths through the top's
+# ports get a margin that holds whichever register their budgets count from.
 
 # CORNERS
 define_corners ss ff
@@ -33,6 +34,7 @@ file mkdir $work
 set mend_prefix eco_mend
 set mend_fanout 8
 set mend_buffer BUFx4f_ASAP7_75t_R
+set port_setup_margin 12   ;# ps at SS, with no common-path credit, on paths through the top's ports
 
 proc route_again {} {
   # A call that ends with a few knots left goes on from its wires in the next one.
@@ -336,6 +338,66 @@ if {$eco_setup_margin ne "" && [worst_slack -max -scene ss] < $eco_setup_margin}
   set_case_analysis 0 [get_ports $scan_enable_port]
   incr repaired
 }
+
+# PORT PATHS WITHOUT COMMON-PATH CREDIT
+# The port budgets count from the register whose clock arrives nearest the mean, and a fraction of
+# a picosecond decides which register that is: one on the other branch of the trunk shares only the
+# trunk's root with a launching register, and one beside it shares most of its clock path. A path
+# through a port is therefore timed here with no clock reconvergence credit, as against the worst
+# such register, and the cells of a path that then has less than port_setup_margin of setup slack
+# move to SLVT. The SLVT cells have the outline and pins of their LVT and RVT twins, so no wire
+# changes. Hold is not repaired this way, since the hold cells would add area; the count of port
+# paths that would miss hold with no credit is logged.
+sta::set_crpr_enabled 0
+proc port_paths {path_delay scene margin} {
+  concat \
+    [find_timing_paths -path_delay $path_delay -scene $scene -to [all_outputs] -slack_max $margin \
+       -group_path_count 5000 -endpoint_path_count 1] \
+    [find_timing_paths -path_delay $path_delay -scene $scene -from [all_inputs] -slack_max $margin \
+       -group_path_count 5000 -endpoint_path_count 1]
+}
+set swapped [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [port_paths max ss $port_setup_margin]
+  set count 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if {[dict exists $swapped $name] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} {
+        continue
+      }
+      set twin [get_lib_cells -quiet */${stem}SL]
+      if {[llength $twin] == 0} {
+        continue
+      }
+      replace_cell $inst [get_full_name [lindex $twin 0]]
+      dict set swapped $name [list $master ${stem}SL]
+      incr count
+    }
+  }
+  puts "MEND port round $round: [llength $paths] port paths under $port_setup_margin ps with no credit, $count cells to SLVT"
+  if {$count == 0} {
+    break
+  }
+}
+set left [port_paths max ss $port_setup_margin]
+set worst [expr {[llength $left] > 0 ? [format %.1f [get_property [lindex $left 0] slack]] : "none under the margin"}]
+set held [llength [port_paths min ff 0]]
+puts "MEND ports with no credit: [dict size $swapped] cells to SLVT, [llength $left] setup paths left under the margin (worst $worst), $held hold paths under 0 at FF"
+set file [open $results/reports/10_mend_port_cells.rpt w]
+puts $file "# Cells moved to SLVT on the port paths with no common-path credit (flow/eco_mend.tcl): cell, old master, new master"
+dict for {name masters} $swapped {
+  puts $file "$name [join $masters { }]"
+}
+close $file
+sta::set_crpr_enabled 1
+
 puts [format "MEND end: setup %.1f ps at SS, hold %.1f ps at FF, %d repairs" \
   [worst_slack -max -scene ss] [worst_slack -min -scene ff] $repaired]
 report_check_types -max_slew -max_capacitance -violators

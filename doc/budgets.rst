@@ -359,9 +359,9 @@ The replay partition's reference register is ``u_fault_table.u_masks.g_row[60].r
 Across both levels
 ------------------
 
-The budgets are only a split, so the final test is flat timing of both levels together, with each level's final netlist and extracted parasitics, clocks propagated and 5% OCV (``runs/flat_routed.txt``: layout T11 and the partitions' layouts of their whole runs).
-It meets hold by 3.4 ps at FF and misses setup at SS in ``func`` by 13.6 ps on one top output, ``south_release_valid``, against a reference register on the trunk's north branch that shares only the trunk root with the south registers.
-The same run on T4's layout also gave the worst slack of every crossing between the levels, summarised here as the worst over the four quarters; on T11 the replay partition to the quarters reads +89.4 ps and +64.7 ps, and the other rows were not read again.
+The budgets are only a split, so the final test is flat timing of both levels together, with each level's final netlist and extracted parasitics, clocks propagated and 5% OCV (``runs/flat_routed.txt``: layout T13 and the partitions' layouts of their whole runs).
+It meets setup at SS by 8.5 ps, on the quarters' SRAM write data inputs, and hold at FF by 3.4 ps; no top port is among the ten worst setup endpoints of ``core_clk``.
+The same run on T4's layout also gave the worst slack of every crossing between the levels, summarised here as the worst over the four quarters; on T13 the replay partition to the quarters reads +89.4 ps and +64.7 ps, and the other rows were not read again.
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +502,13 @@ Sign-off, on its own extraction, picks ``u_west_column.west_lane_q[2702]`` at 60
 Every crossing between ``core_clk`` and ``fabric_clk`` is bounded by 952 ps, the core clock period, with its hold check removed.
 
 The top's two readings differ at the east and south outputs.
-On T4 the flat timing read ``east_lane[1919]`` at +1.7 ps and ``south_release_valid`` at +3.5 ps at SS, against +88.7 ps and +61.5 ps for those groups in sign-off's reports on the same layout; the cause was not looked into.
-The layout run itself read setup +6.7 ps and hold +3.5 ps on T5, and sign-off's whole run +19.7 ps and +2.4 ps; on T9 the layout run read +11.2 ps and +3.6 ps, and sign-off's release run +19.7 ps and +2.6 ps; on T10 the layout run read -20.9 ps and -0.2 ps, and sign-off's whole run -20.8 ps and +1.3 ps; on T11 the layout run reads +11.2 ps and +4.3 ps, and sign-off's whole run +19.7 ps and +2.9 ps.
+On T4 the flat timing read ``east_lane[1919]`` at +1.7 ps and ``south_release_valid`` at +3.5 ps at SS, against +88.7 ps and +61.5 ps for those groups in sign-off's reports on the same layout, and on T11 it read ``south_release_valid`` at -13.6 ps against sign-off's +64.1 ps, both counting from ``u_west_column.west_lane_q[1561]``.
+The cause is the timer, not the budgets.
+Read again with OpenROAD's timer on sign-off's own layout, SS parasitics and constraints (T13), a setup check at an output takes the reference register's late clock arrival as its capture time (647.0 ps, with the late derate) and credits no common clock path, and a hold check at an output its early arrival (561.8 ps).
+The flat run and the flow take the early arrival in that setup check (561.8 ps) and credit the clock path that the launching register shares with the reference register (7.6 ps, the trunk root alone, for the south outputs).
+Sign-off's reading is therefore kinder at the ports by the reference register's spread between early and late arrival, 85 ps at SS, less that credit.
+The flow keeps to the stricter reading, and stage ``10_mend`` gives every path through a top port 12 ps of setup at SS with no credit at all, so that it holds whichever register the budgets count from (review S32).
+The layout run itself read setup +6.7 ps and hold +3.5 ps on T5, and sign-off's whole run +19.7 ps and +2.4 ps; on T9 the layout run read +11.2 ps and +3.6 ps, and sign-off's release run +19.7 ps and +2.6 ps; on T10 the layout run read -20.9 ps and -0.2 ps, and sign-off's whole run -20.8 ps and +1.3 ps; on T11 the layout run read +11.2 ps and +4.3 ps, and sign-off's whole run +19.7 ps and +2.9 ps; on T13 the layout run reads +19.7 ps and +4.3 ps, and sign-off's whole run +19.7 ps and +2.9 ps.
 The west lane inputs and east lane outputs count from one reference register with no common clock path credited, so at FF the 5% derates alone open about 40 ps against their 30 ps and 0 hold budgets, and most of the top's hold cells stand there.
 
 What rests on estimates
@@ -519,5 +524,5 @@ Not measured
 
 * The top's share of a budget alone (the wire and repeaters between two partition pins) was not measured on the layout. Only the whole path is timed, by the flat run.
 * The unit delays of the derivation were not measured again on the final layouts.
-* The flat run's table of crossings between levels was read on T4's layout and, but for its first row, not again on T5, T9, T10 or T11.
-* The top's column of port-group slacks is from T5's whole run, and was not read again on T9, T10 or T11. T11 is T9 with a functional ECO in the fabric domain, and its overall slacks are above.
+* The flat run's table of crossings between levels was read on T4's layout and, but for its first row, not again on T5, T9, T10, T11 or T13.
+* The top's column of port-group slacks is from T5's whole run, and was not read again on T9, T10, T11 or T13. T13 is T9 with a functional ECO in the fabric domain and SLVT cells on its port paths, and its overall slacks are above.

@@ -250,13 +250,18 @@ These rows came from building and testing the design, and they are open unless t
    * - S30
      - serious
      - The port budgets count from the register nearest the mean clock arrival, and that register changes as the tree is routed. Hold cells put on the east outputs against the register of the global route (eight BUFx2 in a row, 235 ps at SS) cost setup on the final routes, where hold at FF had 117 ps to spare, and the ECO's setup repair, which removes no hold cell, left -26.5 ps.
-     - Open. On T10 a stage after the ECO (``flow/eco_trim.tcl``, run by the flow of commit acd9109) took such hold cells out of paths under the setup margin while each endpoint kept its hold margin at FF. The top's layout is now release 1.0's (S31), which needs no such stage, so it is not built; the hold cells of that layout are as many as in the release (13.88% of the top's cell area). A reference register that does not move between stages would avoid the cells in the first place.
+     - Open. On T10 a stage after the ECO (``flow/eco_trim.tcl``, run by the flow of commit acd9109) took such hold cells out of paths under the setup margin while each endpoint kept its hold margin at FF. The top's layout is now release 1.0's (S31), which needs no such stage, so it is not built; the hold cells of that layout are as many as in the release (13.88% of the top's cell area). A reference register that does not move between stages would avoid the cells in the first place. Setup at the ports now holds against any register at the mean (S32); hold does not.
      - ``10_trim`` of layout T10
    * - S31
      - serious
      - The mend of S25 and S26, two gates and one register's reset in the fabric domain, was taken through a new layout of the whole top (T10), which lost release 1.0's closure: setup -20.8 ps at SS, port skew 72.4 ps, five slew pins, insertion 693.0 ps and the east column up to 165.6 ps from quarter 1.
-     - Fixed. The top's layout is release 1.0's (T9), rebuilt byte for byte from the release's netlist and replay views, with a functional ECO on the routed database (stage ``10_mend``, ``flow/eco_patch.py``): the 82 register inputs whose function changed are mended by 27 new cells and rewired pins, proved equal to the RTL by sign-off's equivalence check. The partitions' current views time it.
-     - whole run of layout T11 in ``runs/signoff_frb_top.txt``; ``make eco-patch-bad``
+     - Fixed. The top's layout is release 1.0's (T9), rebuilt byte for byte from the release's netlist and replay views, with a functional ECO on the routed database (stage ``10_mend``, ``flow/eco_patch.py``): the 95 register inputs whose function changed are mended by 41 new cells, 63 rewired pins and 51 cells taken out, proved equal to the RTL by sign-off's equivalence check. The partitions' current views time it.
+     - whole run of layout T13 in ``runs/signoff_frb_top.txt``; ``make eco-patch-bad``
+   * - S32
+     - serious
+     - The top's port budgets count from the register nearest the mean clock arrival, and which register that is turns on a fraction of a picosecond. On T11 the flat run counted from one on the trunk's north branch, which shares only the trunk root with the south registers, and read ``south_release_valid`` at -13.6 ps, while the flow, whose session had picked another register and credited a longer common clock path, read every path at +11.2 ps or more.
+     - Fixed in the flow. Stage ``10_mend`` times every path through a top port with no clock reconvergence credit, which stands for the worst register at the mean, and moves each cell of a path under 12 ps of setup at SS to its SLVT twin, with the same outline and pins, so no wire changes (549 cells on T13). Hold at the ports is not treated so, since hold cells would add area: 41 port paths read under 0 at FF with no credit (worst -5.6 ps), and flat timing, with the credit of the register it picks, meets them by 3.4 ps.
+     - flat timing of layout T13 in ``runs/flat_routed.txt``
 
 Review of the clock plan
 ------------------------

@@ -11,7 +11,7 @@ Pins
 
 The signal pins lie in the die margin of their edge, on M4 on the west and east edges and on M5 on the north and south edges.
 Pins run north to south on the west and east edges and west to east on the north and south edges, and the bits of a bus follow in ascending order in that direction.
-The positions are pin centres in the final layout (runs T4, T5, T9, T10 and T11 of ``runs/top_closure.rst`` share the pin plan).
+The positions are pin centres in the final layout (runs T4, T5, T9, T10, T11 and T13 of ``runs/top_closure.rst`` share the pin plan).
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ The two are asynchronous, and all crossings between them are inside the block.
 
 The port budgets of the top count from one reference register whose clock arrives nearest the mean over the top's own registers.
 The chip's clock tree must therefore deliver each clock to its pin earlier than to the neighbours' registers by that mean arrival, since the external delays of the specification assume that both ends are clocked together.
-The figures below are from the final summary of the top's layout (stage ``11_final`` of run T11, on the extraction that sign-off uses), as the mean of early and late arrival with the 5% derates, over the top's own registers.
+The figures below are from the final summary of the top's layout (stage ``11_final`` of run T13, on the extraction that sign-off uses), as the mean of early and late arrival with the 5% derates, over the top's own registers.
 
 .. list-table::
    :header-rows: 1
@@ -104,11 +104,11 @@ The figures below are from the final summary of the top's layout (stage ``11_fin
      - 21.5 ps
 
 The insertion changes by 189 ps between SS and FF on ``core_clk``, so a neighbour whose own insertion scales differently sees the difference as skew at one corner, and the chip's clock uncertainty must cover it.
-Flat timing of T11 puts the ``core_clk`` reference register at 604.4 ps at SS (``u_west_column.west_lane_q[1561]``) and 419.2 ps at FF (``u_west_column.west_lane_q[3649]``), since each corner picks its own (``runs/flat_routed.txt``).
+Flat timing of T13 puts the ``core_clk`` reference register at 604.4 ps at SS (``u_west_column.west_lane_q[1561]``) and 419.2 ps at FF (``u_west_column.west_lane_q[3649]``), since each corner picks its own (``runs/flat_routed.txt``).
 The Liberty views of the top carry the minimum and maximum clock tree paths of both clocks, so chip-level timing takes the insertion from them.
 
 Inside the block ``core_clk`` runs from a trunk to 17 taps: one at each partition's clock pin, one for each column stretch and one for each flank of the replay strip.
-The tap report of the final layout (``runs/taps_top_routed.txt``, run T11, nominal delays without derates) gives:
+The tap report of the final layout (``runs/taps_top_routed.txt``, run T13, nominal delays without derates) gives:
 
 .. list-table::
    :header-rows: 1
@@ -360,13 +360,13 @@ The pads do not carry equal currents. The west column alone draws 48 mW, and 7.5
 Known limitations
 -----------------
 
-* The design is not signed off. In the whole run of layout T11 (``runs/signoff_frb_top.txt``) the top meets setup and hold in every mode and corner and stays open on static IR drop, clock port skew and one pin's slew, and the misses below stand in the pending list of the sign-off configuration.
+* The design is not signed off. In the whole run of layout T13 (``runs/signoff_frb_top.txt``) the top meets setup and hold in every mode and corner and stays open on static IR drop, clock port skew and one pin's slew, and the misses below stand in the pending list of the sign-off configuration.
 * We count the replay rate as replay transfers per east slot without a pass-through request, from a wave's first replay transfer to its last. One-line entries leave at no more than about 0.44 lines per core cycle, because each of the four hold buffers is busy for about nine cycles from its read to the issue of its line (review row S8, open). With the west port idle that is also their best rate per slot, at least about 2.3 cycles an entry. This bound is from analysis, and no bench run measures one-line entries alone. Bench run ``replay`` reads 0.844 with one- and two-line entries behind full west traffic (release 1.0 sign-off run of the replay partition).
-* Static IR drop at the top reads 16.9% (VDD) and 15.4% (VSS) against the top's 2% (layout T11), worst at a clock buffer of the west column near quarter 0. The drop lies in the M8 and M9 mesh, the M5 straps, the stacks and the rails. A denser mesh read 5.2% and 5.9% on the old routes, but taken through routing it lost 214 ps of setup, so it is not in the layout. A denser bump array would lower only the part of the drop in the M8 and M9 mesh.
-* The top's port registers spread 57.0 ps (59.3 ps at TT, 61.3 ps at FF) from their mean at SS against 47.6 ps (layout T11). The west column is clocked early and the east column late by design, and the column trees spread under each tap.
+* Static IR drop at the top reads 16.9% (VDD) and 15.4% (VSS) against the top's 2% (layout T13), worst at a clock buffer of the west column near quarter 0. The drop lies in the M8 and M9 mesh, the M5 straps, the stacks and the rails. A denser mesh read 5.2% and 5.9% on the old routes, but taken through routing it lost 214 ps of setup, so it is not in the layout. A denser bump array would lower only the part of the drop in the M8 and M9 mesh.
+* The top's port registers spread 57.0 ps (59.3 ps at TT, 61.3 ps at FF) from their mean at SS against 47.6 ps (layout T13). The west column is clocked early and the east column late by design, and the column trees spread under each tap.
 * One pin reads over 320 ps of slew, ``load_slew25134/A`` at 343.5 ps at SS (329.2 ps at TT, 322.0 ps at FF); its driver has no larger size and its wire no site for a split near the middle, which lies over quarter 1.
 * The taps spread over 39.7 ps at SS against 15 ps, and the latest flop arrives at 662.8 ps against 650 ps (``runs/taps_top_routed.txt``).
-* Flat timing of both levels misses setup at SS by 13.6 ps on one top output, ``south_release_valid``, against a port-budget reference register on the trunk's north branch; hold is met by 3.4 ps at FF (``runs/flat_routed.txt``).
+* Flat timing of both levels meets setup at SS by 8.5 ps and hold at FF by 3.4 ps (``runs/flat_routed.txt``, layout T13). The top's paths through its ports keep 12 ps of setup at SS with no common clock path credited, whichever register the port budgets count from; hold at the ports holds only with the credit of the register that a run picks. Sign-off's timer reads the port paths more kindly than flat timing (``doc/budgets.rst``, section Across both levels), so the chip's own timing of these ports should follow the stricter reading.
 * Hold cells take 13.89% of the top's cell area against 7% (``runs/targets_routed.txt``), mostly at the west lane inputs and east lane outputs.
 * Skew between the east column and quarters 0, 1 and 3 reads 127.0, 131.4 and 122.1 ps, and between the west column and quarter 3 131.0 ps, against 120 ps (by the partitions' views, ``runs/targets_routed.txt``).
 * Scan chains 0 to 3 enter quarter 0 straight from their ports, with no register of the top between. The tester's timing meets a flop of quarter 0 directly, across the whole of quarter 0 from the north edge to its inner edge, in shift (timing reports of the top's group run on T4: setup +6328.6 ps at SS, hold +179.1 ps at FF). In functional mode their setup is false and only their hold is timed.

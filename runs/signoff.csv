@@ -46,7 +46,7 @@ frb_top,exceptions,27
 frb_top,hold_slack_ns,0.002875
 frb_top,max_delays_ns,0.952
 frb_top,period_ns,0.952
-frb_top,power_mw,421.778
+frb_top,power_mw,421.851
 frb_top,setup_slack_ns,0.019707
 frb_top,synth_cells,22778
 frb_top,timed_endpoints,52572

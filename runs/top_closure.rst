@@ -56,6 +56,9 @@ Runs
    * - T11
      - release 1.0's layout T9, rebuilt from the release's netlist and replay views, with the functional ECO of stage ``10_mend`` to the RTL of 79639ab, timed with the partitions' current views (S31); flow of commit 945f8fa, DEF md5 b48c64ae
      - flow: setup +11.2 ps, hold +4.3 ps, 58,178 cells, hold cells 13.89%. Sign-off's whole run with ``--record`` (``runs/signoff_frb_top.txt``, 10 cores): SIGNOFF OPEN, 26 checks pass, setup +19.7 ps and hold +2.9 ps over every mode and corner, DRC clean on the default draw, LVS, equivalence, the RTL check, gate-level runs (24), mutants and crossings pass; open: IR 16.9% and 15.4%, port skew 57.0 ps, one pin over the slew limit (``load_slew25134/A``, 343.5 ps). Own checks (``runs/checks_t11.txt``): tap spread 39.7 ps, insertion 662.8 ps, the columns to the quarters beside them as on T9 (at most 131.4 ps), flat hold +3.4 ps and flat setup -13.6 ps on ``south_release_valid``
+   * - T13
+     - T11 with the last step of stage ``10_mend`` (S32): every path through a top port timed with no clock reconvergence credit, and the cells of those under 12 ps of setup at SS moved to their SLVT twins (549 cells, no wire changed); flow of commit 8135dc0, DEF md5 6632520f
+     - flow: setup +19.7 ps, hold +4.3 ps, 58,178 cells, hold cells 13.89%, SLVT 8.9% of the cells. Sign-off's whole run with ``--record`` (``runs/signoff_frb_top.txt``, 8 cores): SIGNOFF OPEN, 26 checks pass, setup +19.7 ps and hold +2.9 ps over every mode and corner, DRC clean on the default draw, LVS, equivalence, the RTL check, gate-level runs (24), mutants and crossings pass; open: IR 16.9% and 15.4%, port skew 57.0 ps, one pin over the slew limit (``load_slew25134/A``, 343.5 ps), as on T11; power 421.85 mW against T11's 421.78 mW. Own checks (``runs/checks_t13.txt``): tap spread 39.7 ps, insertion 662.8 ps, the columns to the quarters beside them as on T9 (at most 131.4 ps), flat setup +8.5 ps on the quarters' SRAM write data inputs and flat hold +3.4 ps
 
 The ECO's split buffers land where the legaliser finds room, up to 70 um from the wire's middle where the middle lies over a partition.
 
@@ -131,6 +134,34 @@ The first patch, judged on 4,096 even random values, missed 13 registers whose c
 The router moved 665 nets of T9 to make way for the patch, and the patch's own wires ran beside the clock trunk's M6 and M7 at the fabric registers: the trunk's north branch read 0.5 fF more, the quarters beside it were clocked 1 ps later (insertion 663.6 ps, tap spread 40.6 ps), and the port budgets' reference register moved, which cost 7.6 ps of setup at the ports in the flow.
 With only the changed nets routed and the patch kept below M6, the clock figures are T9's again.
 
+Layout T13
+----------
+
+T11 met sign-off's timing, but flat timing missed setup at SS by 13.6 ps on ``south_release_valid``, where T9 had met it by 8.5 ps.
+The path runs from ``u_south_regs.release_valid_q``, in the channel between quarters 2 and 3, west along the channel, down the west column and east along the south band to the port: an inverter and six buffers over about 280 um, 270 ps at SS from the register's output.
+The port budgets count from the register whose clock arrives nearest the mean, ``u_west_column.west_lane_q[1561]`` at SS on T11 in both the flat run and sign-off, on the trunk's north branch, which shares only the trunk root with the launching register (7.6 ps of credit).
+The flow's own session, with both corners loaded, had picked another register, credited a longer common path and read +11.2 ps.
+Sign-off read the same path at +64.1 ps against the same register: its timer takes the reference register's late clock arrival as the capture time of a setup check at an output and credits no common path, where the flow and the flat run take the early arrival and credit the shared path (``doc/budgets.rst``, section Across both levels).
+
+Stage ``10_mend`` now ends by timing every path through a top port with no clock reconvergence credit, which stands for the worst register the budgets could count from, and moves each cell of a path under 12 ps of setup at SS to its SLVT twin (review S32).
+The SLVT cells have the outline and pins of their LVT and RVT twins, so no wire changes and the route is T11's.
+Study T12 had moved 18 cells, on the flow's worst paths with the credit, and left the flat reading unchanged.
+
+.. code-block:: text
+
+   MEND after the slew repair: setup 11.2 ps at SS, hold 4.3 ps at FF
+   MEND port round 1: 58 port paths under 12 ps with no credit, 514 cells to SLVT
+   MEND port round 2: 4 port paths under 12 ps with no credit, 35 cells to SLVT
+   MEND port round 3: 0 port paths under 12 ps with no credit, 0 cells to SLVT
+   MEND ports with no credit: 549 cells to SLVT, 0 setup paths left under the margin (worst none under the margin), 41 hold paths under 0 at FF
+   MEND end: setup 19.7 ps at SS, hold 4.3 ps at FF, 0 repairs
+   FINAL setup WNS 19.7 ps at SS, hold WNS 4.3 ps at FF, extracted
+
+The 549 cells (470 from RVT, 79 from LVT, 62 of them registers) are listed in the stage's ``reports/10_mend_port_cells.rpt``; the top's SLVT share rises from 7.9% to 8.9% of its cells.
+Before the swap, with no credit, the flow read ``south_release_valid`` at -22.6 ps and the flat run's reading with its 7.6 ps of credit was -13.6 ps, so the flow's and the flat run's timers agree within 1.4 ps on that path.
+Flat timing of T13 meets setup by 8.5 ps, on the quarters' SRAM write data inputs as on T9, and hold by 3.4 ps.
+Hold at the ports is not treated: with no credit, 41 port paths read under 0 at FF (worst -5.6 ps on ``east_lane[2387]``), and hold cells would add area against the hold-cell figure; flat timing and sign-off, with the credit of the register they pick, meet them.
+
 Before and after
 ----------------
 
@@ -144,12 +175,14 @@ Before and after
      - T9 (release 1.0)
      - T10
      - T11
+     - T13
    * - setup / hold, sign-off (ps)
      - +6.3 / +3.5
      - -2.0 / +1.8 (whole run)
      - +19.7 ps / +2.4 ps (whole run)
      - +19.7 / +2.6 (release run)
      - -20.8 / +1.3 (whole run)
+     - +19.7 / +2.9 (whole run)
      - +19.7 / +2.9 (whole run)
    * - pins over the slew limit at SS, sign-off
      - 3
@@ -158,6 +191,7 @@ Before and after
      - 1 (343.5 ps; over at TT and FF too)
      - 5 (431.9 ps worst)
      - 1 (343.5 ps; over at TT and FF too)
+     - 1 (343.5 ps; over at TT and FF too)
    * - clock pins over 60 ps at TT, sign-off
      - not read
      - 1 (66.6 ps)
@@ -165,8 +199,10 @@ Before and after
      - 0
      - 0
      - 0
+     - 0
    * - equivalence, RTL check of quarter 0's scan inputs
      - fail
+     - pass
      - pass
      - pass
      - pass
@@ -179,12 +215,14 @@ Before and after
      - 13.89%
      - 13.96%
      - 13.89%
+     - 13.89%
    * - cells of the top
      - 61,066
      - 58,145
      - 58,152
      - 58,160
      - 59,158
+     - 58,178
      - 58,178
    * - tap spread at SS / latest flop
      - 55.1 / 663.6 ps
@@ -193,6 +231,7 @@ Before and after
      - 39.7 / 662.8 ps
      - 36.7 / 693.0 ps
      - 39.7 / 662.8 ps
+     - 39.7 / 662.8 ps
    * - flat timing, func SS setup / FF hold
      - -62.7 / -37.4 ps
      - +1.7 / +10.0 ps
@@ -200,6 +239,7 @@ Before and after
      - +8.5 / -0.3 ps
      - -20.3 / +1.0 ps
      - -13.6 / +3.4 ps
+     - +8.5 / +3.4 ps
 
 T5's clock figures are read on the extraction that sign-off uses, which prices the long clock wires slower than the router's, so its latest flop is 16 ps later than T4's on the same trees.
 
@@ -207,8 +247,11 @@ Not checked
 -----------
 
 * The DRC group ran on the default draw of windows in each whole run and with two more draws (``--seed 2``, ``--seed 3``) on T5, 1,092 of the die's 1,820 windows in all, if no window repeats between draws (not checked).
-* T9 had the DRC group on the default draw only, in the release run; its other draws were not rerun. T11 too had the default draw only, in its whole run.
+* T9 had the DRC group on the default draw only, in the release run; its other draws were not rerun. T11 and T13 too had the default draw only, in their whole runs.
 * Study T12, not kept: on T11's ECO, every cell but the register on the worst path to each south output with less than 30 ps of setup at SS in the flow's timing took the SLVT flavour of its own size (18 cells, footprints and wires unchanged). The flow read setup +17.7 ps, but flat timing still read ``south_release_valid`` at -13.6 ps: the flow's worst path to that output starts at another register, since the port budgets' reference register, and with it the common clock path credited to each start, differs between the flow's session and the flat run. A repair that holds against any reference has to time the outputs without that credit.
+* T13's whole run read ``signoff/pending`` as it stood before its rows were renamed from T11 to T13, so the reasons quoted in ``runs/signoff_frb_top.txt`` name T11; the figures beside them are T13's, and equal T11's.
+* Hold at the ports with no clock reconvergence credit was read in the flow only (41 paths under 0 at FF, worst -5.6 ps); the flat run and sign-off each read it against the one register they pick.
+* Sign-off's reading of the port paths was traced on one output at SS (``south_release_valid``, setup) and one at SS (``east_lane[2387]``, hold), not over every port and corner.
 * The H-tree and the denser power grid are not in this layout.
 * T9 is not better than T5 on every count: it mends the clock slew pin, but the slew pin that the extra rounds were meant to mend got worse, flat hold lost 1.8 ps, and the west column moved 22 ps further from quarter 3. The release takes T9, since only it passes sign-off's clock check; the flow change for the slew pin needs the placement fix of review S23.
 * The hold stage still judges on the router's extraction, so its margin (16 ps) covers the difference to sign-off by experience, not by construction.

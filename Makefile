@@ -86,12 +86,19 @@ signoff: $(foreach l,$(LEVELS),signoff-run-$(l))
 # partitions' final views. Layout runs at 8 threads, as the committed results
 # do, since the router's results change with the thread count. The scan checks
 # read the stitched netlists of the placed levels.
+# The top's layout is the run's longest chain, and make hands a free job slot to whichever job
+# it reaches first, so a layout stage could wait behind checks that nothing waits for. The checks
+# therefore run in CI_LANES lanes (scripts/ci_lane.sh), at most that many at once, and make gets
+# enough slots that a layout stage or the top's routed check never waits for one. CI_SECONDS
+# leaves five minutes of CI's three hours for the tally.
 CI := $(BUILD)/ci
-CI_JOBS ?= 6
+CI_JOBS ?= 40
+CI_LANES ?= 3
+CI_LANE = scripts/ci_lane.sh $(CI)/lanes $(CI_LANES)
 CI_SYNTH_THREADS ?= 3
 CI_PNR_THREADS ?= 8
 CI_SIGNOFF_CORES ?= 3
-CI_SECONDS := 10200
+CI_SECONDS := 10500
 CI_ROUTED := placement,macros,grid,routing,parasitics,slack
 CI_CHECKS := \
   $(foreach l,$(LEVELS),signoff-$(l) synth-$(l) equiv-$(l) early-$(l) equiv-scan-$(l) mutants-$(l) coverage-$(l)) \
@@ -113,7 +120,7 @@ ci:
 ci-checks: $(foreach c,$(CI_CHECKS),$(CI)/$(c).pass)
 
 $(foreach l,$(LEVELS),$(CI)/signoff-$(l).pass): $(CI)/signoff-%.pass:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/$*.ci \
+	$(CI_LANE) $(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/$*.ci \
 	  > $(CI)/signoff-$*.log 2>&1 || { tail -n 20 $(CI)/signoff-$*.log; exit 1; }
 	@tail -n 1 $(CI)/signoff-$*.log
 	@touch $@
@@ -125,7 +132,7 @@ $(foreach l,$(LEVELS),$(CI)/equiv-$(l).pass): $(CI)/equiv-%.pass: $(BUILD)/%/equ
 	@touch $@
 
 $(foreach l,$(LEVELS),$(CI)/early-$(l).pass): $(CI)/early-%.pass: $(BUILD)/%/pnr/7_placed.odb
-	$(SIGNOFF) run signoff/$*.toml --early $(call placed_def,$*) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/$*.early \
+	$(CI_LANE) $(SIGNOFF) run signoff/$*.toml --early $(call placed_def,$*) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/$*.early \
 	  > $(CI)/early-$*.log 2>&1 || { tail -n 20 $(CI)/early-$*.log; exit 1; }
 	@tail -n 1 $(CI)/early-$*.log
 	@touch $@
@@ -134,44 +141,48 @@ $(foreach l,$(LEVELS),$(CI)/early-$(l).pass): $(CI)/early-%.pass: $(BUILD)/%/pnr
 $(foreach l,$(PNR_LEVELS),$(CI)/route-$(l).pass): $(CI)/route-%.pass: final-%
 	@touch $@
 
-$(foreach l,$(PNR_LEVELS),$(CI)/routed-$(l).pass): $(CI)/routed-%.pass: $(CI)/route-%.pass
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_ROUTED) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/$*.routed \
+# The top's routed check reads its final DEF and the partitions' views and GDS, not its own GDS
+# or views, so it starts once the finish stage has written the DEF, and takes no lane.
+routed_after = $(if $(filter frb_top,$(1)),$(BUILD)/frb_top/pnr/11_final.odb \
+  $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass),$(CI)/route-$(1).pass)
+$(foreach l,$(PNR_LEVELS),$(CI)/routed-$(l).pass): $(CI)/routed-%.pass: $$(call routed_after,$$*)
+	$(if $(filter frb_top,$*),,$(CI_LANE) )$(SIGNOFF) run signoff/$*.toml --only $(CI_ROUTED) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/$*.routed \
 	  > $(CI)/routed-$*.log 2>&1 || { tail -n 30 $(CI)/routed-$*.log; exit 1; }
 	@tail -n 1 $(CI)/routed-$*.log
 	@touch $@
 
 # The routed netlists.
 $(foreach l,$(PNR_LEVELS),$(CI)/equiv-scan-$(l).pass): $(CI)/equiv-scan-%.pass: $(CI)/route-%.pass
-	$(MAKE) --no-print-directory FLAT_FROM=handoff $(BUILD)/$*/equiv_scan/pass > $(CI)/equiv-scan-$*.log 2>&1 || \
+	$(CI_LANE) $(MAKE) --no-print-directory FLAT_FROM=handoff $(BUILD)/$*/equiv_scan/pass > $(CI)/equiv-scan-$*.log 2>&1 || \
 	  { tail -n 20 $(CI)/equiv-scan-$*.log; exit 1; }
 	@touch $@
 
 $(CI)/check-floorplan.pass: $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass) $(BUILD)/frb_top/pnr/7_placed.odb
-	$(MAKE) --no-print-directory check-floorplan > $(CI)/check-floorplan.log 2>&1 || \
+	$(CI_LANE) $(MAKE) --no-print-directory check-floorplan > $(CI)/check-floorplan.log 2>&1 || \
 	  { tail -n 20 $(CI)/check-floorplan.log; exit 1; }
 	@touch $@
 
 # The top's ECO patch check on a patch with one rewire left out.
 $(CI)/eco-patch-bad.pass: $(CI)/route-frb_top.pass
-	$(MAKE) --no-print-directory eco-patch-bad > $(CI)/eco-patch-bad.log 2>&1 || { tail -n 20 $(CI)/eco-patch-bad.log; exit 1; }
+	$(CI_LANE) $(MAKE) --no-print-directory eco-patch-bad > $(CI)/eco-patch-bad.log 2>&1 || { tail -n 20 $(CI)/eco-patch-bad.log; exit 1; }
 	@touch $@
 
 # The hand-off views of every level, and their checks on broken copies.
 $(CI)/handoff.pass: $(foreach l,$(PNR_LEVELS),$(CI)/route-$(l).pass)
-	$(MAKE) --no-print-directory handoff > $(CI)/handoff.log 2>&1 || { tail -n 20 $(CI)/handoff.log; exit 1; }
+	$(CI_LANE) $(MAKE) --no-print-directory handoff > $(CI)/handoff.log 2>&1 || { tail -n 20 $(CI)/handoff.log; exit 1; }
 	@touch $@
 
 $(CI)/handoff-bad.pass: $(CI)/handoff.pass
-	$(MAKE) --no-print-directory handoff-bad > $(CI)/handoff-bad.log 2>&1 || { tail -n 20 $(CI)/handoff-bad.log; exit 1; }
+	$(CI_LANE) $(MAKE) --no-print-directory handoff-bad > $(CI)/handoff-bad.log 2>&1 || { tail -n 20 $(CI)/handoff-bad.log; exit 1; }
 	@touch $@
 
 # The flat timing's bad input runs on the routed top's hand-off views.
 $(CI)/check-targets-bad.pass: $(foreach l,$(PNR_LEVELS),$(CI)/route-$(l).pass)
-	$(MAKE) --no-print-directory check-targets-bad > $(CI)/check-targets-bad.log 2>&1 || \
+	$(CI_LANE) $(MAKE) --no-print-directory check-targets-bad > $(CI)/check-targets-bad.log 2>&1 || \
 	  { tail -n 20 $(CI)/check-targets-bad.log; exit 1; }
 	@touch $@
 
 $(foreach c,scan-shift scan-shift-bad four-state-netlist,$(CI)/$(c).pass): $(CI)/%.pass: \
   $(foreach p,$(PNR_PARTITIONS),$(CI)/route-$(p).pass) $(BUILD)/frb_top/pnr/7_placed.odb
-	$(MAKE) --no-print-directory $* > $(CI)/$*.log 2>&1 || { tail -n 20 $(CI)/$*.log; exit 1; }
+	$(CI_LANE) $(MAKE) --no-print-directory $* > $(CI)/$*.log 2>&1 || { tail -n 20 $(CI)/$*.log; exit 1; }
 	@touch $@

@@ -5,9 +5,10 @@
 VERIFY_CORES ?= 3
 VERIFY := $(BUILD)/ci
 
+# $(3), where given, goes before the command (CI's lane).
 define signoff_only
 	@mkdir -p $(VERIFY)
-	$(SIGNOFF) run signoff/$(2).toml --only $(1) -j $(VERIFY_CORES) --out $(BUILD)/signoff/$(2).$(1) \
+	$(3)$(SIGNOFF) run signoff/$(2).toml --only $(1) -j $(VERIFY_CORES) --out $(BUILD)/signoff/$(2).$(1) \
 	  > $(VERIFY)/$(1)-$(2).log 2>&1 || { tail -n 30 $(VERIFY)/$(1)-$(2).log; exit 1; }
 	@tail -n 1 $(VERIFY)/$(1)-$(2).log
 endef
@@ -26,9 +27,9 @@ $(foreach l,$(LEVELS),coverage-$(l)): coverage-%:
 
 # CI
 $(VERIFY)/mutants-%.pass:
-	$(call signoff_only,mutants,$*)
+	$(call signoff_only,mutants,$*,$(CI_LANE) )
 	@touch $@
 
 $(VERIFY)/coverage-%.pass:
-	$(call signoff_only,coverage,$*)
+	$(call signoff_only,coverage,$*,$(CI_LANE) )
 	@touch $@

@@ -1915,6 +1915,30 @@ module frb_tb;
       end
       wait_released(6'd58, since, 3000);
     end
+
+    // Each lane of the other quarters takes a single error at data bits 0 and 116, whose code
+    // positions 3 and 124 together set and clear every syndrome bit, and at one check bit, so that
+    // a stuck bit in any lane's syndrome register shows as a wrong correction.
+    for (int lane = QUARTER_LANES; lane < LANES; lane++) begin
+      int positions [3];
+      positions = '{0, 116, LANE_BITS + lane % (WORD_BITS - LANE_BITS)};
+      since = core_cycle;
+      page = fresh_page();
+      unmap_page(page, 1'b1);
+      send(fault_request(6'd58, page), id);
+      foreach (positions[index]) begin
+        write_register(REG_INJECT, {11'd0, 1'b1, 1'b0, 7'd0, 7'(positions[index]), 5'(lane)});
+        send(request_of(6'd58, CLASS_LOAD, '1, lanes_one_line(mapped_pool[(lane + index) % 32])), id);
+      end
+      collect(1, 3000, reports);
+      foreach (reports[index]) begin
+        if (report_wave(reports[index]) == 6'd58) begin
+          resolve_report(reports[index]);
+          release_slot(report_slot(reports[index]));
+        end
+      end
+      wait_released(6'd58, since, 3000);
+    end
     finish_test();
   endtask
 

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Runs a command in the first free one of N lanes, each a lock file in DIR, and waits while all
 # are taken. CI's checks run through the lanes, so that no more than N of them share the cores at
-# once, while the layout stages, which take no lane, start as soon as their inputs are built.
+# once, while the layout stages, which take no lane, start as soon as their inputs are built. The
+# command runs at nice 10, so that the layout stages, on which the run's length hangs, get the cores
+# first.
 # Usage: ci_lane.sh DIR N COMMAND [ARGUMENT...]. The exit status is the command's; 2 on bad usage.
 set -u
 if [ $# -lt 3 ] || ! [ "$2" -ge 1 ] 2>/dev/null; then
@@ -18,7 +20,7 @@ while true; do
     if flock -n 9; then
       # The lock is held by this shell alone: the command does not inherit it, so nothing that the
       # command leaves running keeps the lane.
-      "$@" 9>&-
+      nice -n 10 "$@" 9>&-
       exit $?
     fi
     exec 9>&-

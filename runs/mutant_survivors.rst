@@ -3,8 +3,8 @@ Mutant survivors
 
 Sign-off's mutant check draws its mutants at a fixed seed and lists the ones that no bench run catches.
 The whole runs of the quarter and the replay partition on their current layouts left seven survivors, and the top's whole run six more, all inside the partitions.
-All three runs used the bench of commit 0887354, the last one to change it.
-We read the RTL around each survivor and either added a bench step that makes the change visible at the top's ports, or worked out why no port can show it.
+All three runs used the bench of commit 0887354.
+For each survivor the RTL around it was read, and either a bench step was added that makes the change visible at the top's ports, or the reason why no port can show it is given.
 The bench sees only the top's ports, so a change that shows at a partition's own pins but never reaches the top's pins counts as invisible here.
 
 Survivors
@@ -60,6 +60,10 @@ The number is the one in the check's ``mutants/mutants.csv``, and the draw (all 
      - stale report record
      - Slot 30 is then taken as freed in every cycle in which it is free, rather than once, so its copy of the ring's write pointer follows the pointer until the slot is allocated again. No report of a slot is written before the slot shows as held, so every report still reads back void exactly when it would.
    * - top
+     - 25 (all), ``rtl/frb_lane_decode.sv:27``, ``u_quarter3.g_decode[6].u_decode.syndrome_q[6]`` stuck at 1
+     - syndrome register
+     - New last step of run ``ecc``. Every lane of quarters 1 to 3 takes single errors at data bits 0 and 116, whose code positions 3 and 124 together set and clear every syndrome bit, and at one check bit; run ``ecc`` had flipped single bits in quarter 0's lanes only. With bit 6 stuck at 1, lane 30's error at data bit 0 turns into a flip of data bit 59 (code position 67), and the replay of that request fails.
+   * - top
      - 97 (control), ``rtl/frb_capture.sv:63``, ``u_replay.stage_rst_n_q`` stuck at 1 in the reset of ``release_wave_q``
      - reset
      - The pipe keeps shifting during a core reset, with zeros, since no unpark happens then. The top's south registers take the reset a cycle ahead of the replay partition and leave it a cycle ahead, and by then the pipe holds zeros.
@@ -75,7 +79,7 @@ The number is the one in the check's ``mutants/mutants.csv``, and the draw (all 
 Checks by hand
 --------------
 
-We applied each mutant by hand to a copy of the RTL outside the repository, built the bench in Verilator and ran it with seed 1.
+Each mutant was applied by hand to a copy of the RTL outside the repository, and the bench was built in Verilator and run with seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +105,7 @@ Both new steps pass on the real RTL in all eleven runs at 32 and at 16 lanes per
 Sign-off's mutant check
 -----------------------
 
-We then ran ``signoff run signoff/LEVEL.toml --only mutants -j 3`` at each level with the new bench.
+Then ``signoff run signoff/LEVEL.toml --only mutants -j 3`` ran at each level with the new bench.
 The draw is the same as before, since it comes from the RTL.
 
 .. list-table::
@@ -127,9 +131,13 @@ The draw is the same as before, since it comes from the RTL.
 Survivor 26 of the replay partition and survivor 0 of the top are now caught, both by run ``replay``.
 ``--only bench,coverage`` passes at all three levels with the new bench.
 
+The whole runs of the top on the RTL of commit 79639ab (layouts T10, T11 and T13) left survivor 25 besides the five above.
+With the new last step of run ``ecc`` (bench of commit 50437b6), ``signoff run signoff/frb_top.toml --only mutants -j 3`` catches 28 of 30 (all) and 17 of 20 (control), against 27 of 30 and 17 of 20 in the whole run on T13, and leaves survivors 4, 21 (all), 97, 103 and 107 (control).
+With the syndrome bit forced to 1 in a copy of the bench, run ``ecc`` fails (``replay of wave 58 ... lane 30``), and the bench of the commit before passes.
+
 Not covered
 -----------
 
 * The top's 16-lane runs (``[[extra_bench]]`` with ``FRB_LANES_16``) are simulated by the mutant check against its mutated netlist, which the check builds from the 32-lane RTL. So a mutant that only 16 lanes per cycle can show, such as quarter 18, is never caught there.
-* For the same reason ``append`` is not in that list. We built the 16-lane bench around the 32-lane RTL, as that check does, and ``append`` failed there on a planned follower that met a slot the block had asked to keep empty.
+* For the same reason ``append`` is not in that list. Built around the 32-lane RTL, as that check builds it, the 16-lane bench failed ``append`` on a planned follower that met a slot the block had asked to keep empty.
 * Top 4 would need a bound on ``replay_lines_per_slot`` for run ``replay``, or a model of the hold buffers cycle by cycle. Neither exists.

@@ -90,7 +90,7 @@ signoff: $(foreach l,$(LEVELS),signoff-run-$(l))
 # it reaches first, so a layout stage could wait behind checks that nothing waits for. The checks
 # therefore run in CI_LANES lanes (scripts/ci_lane.sh), at most that many at once, and make gets
 # enough slots that a layout stage or the top's routed check never waits for one. CI_SECONDS
-# leaves five minutes of CI's three hours for the tally.
+# leaves three minutes of CI's three hours for the package install and the tally.
 CI := $(BUILD)/ci
 CI_JOBS ?= 40
 CI_LANES ?= 3
@@ -98,7 +98,7 @@ CI_LANE = scripts/ci_lane.sh $(CI)/lanes $(CI_LANES)
 CI_SYNTH_THREADS ?= 3
 CI_PNR_THREADS ?= 8
 CI_SIGNOFF_CORES ?= 3
-CI_SECONDS := 10500
+CI_SECONDS := 10620
 CI_ROUTED := placement,macros,grid,routing,parasitics,slack
 CI_CHECKS := \
   $(foreach l,$(LEVELS),signoff-$(l) synth-$(l) equiv-$(l) early-$(l) equiv-scan-$(l) mutants-$(l) coverage-$(l)) \

@@ -131,8 +131,8 @@ The draw is the same as before, since it comes from the RTL.
 Survivor 26 of the replay partition and survivor 0 of the top are now caught, both by run ``replay``.
 ``--only bench,coverage`` passes at all three levels with the new bench.
 
-The whole runs of the top on the RTL of commit 79639ab (layouts T10, T11 and T13) left survivor 25 besides the five above.
-With the new last step of run ``ecc`` (bench of commit 50437b6), ``signoff run signoff/frb_top.toml --only mutants -j 3`` catches 28 of 30 (all) and 17 of 20 (control), against 27 of 30 and 17 of 20 in the whole run on T13, and leaves survivors 4, 21 (all), 97, 103 and 107 (control).
+The earlier whole runs of the top on the RTL of commit 79639ab (layouts T10, T11 and T13) left survivor 25 besides the five above.
+With the new last step of run ``ecc`` (bench of commit 50437b6), ``signoff run signoff/frb_top.toml --only mutants -j 3`` catches 28 of 30 (all) and 17 of 20 (control), against 27 of 30 and 17 of 20 in the first whole run on T13, and leaves survivors 4, 21 (all), 97, 103 and 107 (control); so does the mutant check of T13's second whole run (commit 9dc62b6, ``runs/signoff_frb_top.txt``).
 With the syndrome bit forced to 1 in a copy of the bench, run ``ecc`` fails (``replay of wave 58 ... lane 30``), and the bench of the commit before passes.
 
 Not covered

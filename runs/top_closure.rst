@@ -249,7 +249,7 @@ Not checked
 * The DRC group ran on the default draw of windows in each whole run and with two more draws (``--seed 2``, ``--seed 3``) on T5, 1,092 of the die's 1,820 windows in all, if no window repeats between draws (not checked).
 * T9 had the DRC group on the default draw only, in the release run; its other draws were not rerun. T11 and T13 too had the default draw only, in their whole runs.
 * Study T12, not kept: on T11's ECO, every cell but the register on the worst path to each south output with less than 30 ps of setup at SS in the flow's timing took the SLVT flavour of its own size (18 cells, footprints and wires unchanged). The flow read setup +17.7 ps, but flat timing still read ``south_release_valid`` at -13.6 ps: the flow's worst path to that output starts at another register, since the port budgets' reference register, and with it the common clock path credited to each start, differs between the flow's session and the flat run. A repair that holds against any reference has to time the outputs without that credit.
-* T13's whole run read ``signoff/pending`` as it stood before its rows were renamed from T11 to T13, so the reasons quoted in ``runs/signoff_frb_top.txt`` name T11; the figures beside them are T13's, and equal T11's.
+* T13's first whole run read ``signoff/pending`` as it stood before its rows were renamed from T11 to T13, so the reasons it quoted named T11. ``runs/signoff_frb_top.txt`` is now T13's second whole run (commit 9dc62b6, 8 cores, bench of commit 50437b6, whose run ``ecc`` puts single errors on every lane of quarters 1 to 3): the same checks pass and stay open with the same figures, the gate-level runs (24) pass with the new step, and the mutant check catches 28 of 30 and 17 of 20, leaving the five survivors that ``runs/mutant_survivors.rst`` explains (the first run: 27 of 30, with survivor 25).
 * Hold at the ports with no clock reconvergence credit was read in the flow only (41 paths under 0 at FF, worst -5.6 ps); the flat run and sign-off each read it against the one register they pick.
 * Sign-off's reading of the port paths was traced on one output at SS (``south_release_valid``, setup) and one at SS (``east_lane[2387]``, hold), not over every port and corner.
 * The H-tree and the denser power grid are not in this layout.
